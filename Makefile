@@ -17,6 +17,7 @@ include $(wildcard scripts/scripts.mk)
 include $(wildcard scripts/checks.mk)
 include $(wildcard scripts/timing.mk)
 include $(wildcard scripts/power.mk)
+include $(wildcard scripts/handoff.mk)
 
 .PHONY: clean
 clean:
