@@ -44,6 +44,7 @@ step cells-top make check-cells LEVEL=xwb_top CELLS_STAGE=final
 step flat-timing make flat-timing
 step clock-skew make clock-skew
 step ir-drop make ir-drop
+step handoff make handoff
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
