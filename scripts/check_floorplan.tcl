@@ -140,7 +140,7 @@ set cell_area 0.0
 set placed_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -236,12 +236,14 @@ if {$level eq "xwb_slice"} {
 if {$level eq "xwb_top"} {
   set before $faults
   set slices [lsort -integer -index 1 [lmap inst $macros { list $inst [[$inst getBBox] xMin] }]]
+  set port_band [expr {$port_rows * $row_height + $macro_halo}]
   set previous ""
   foreach entry $slices {
     set slice [lindex $entry 0]
     set box [$slice getBBox]
-    if {[um [expr {[$box yMin] - [$core yMin]}]] > 0.5} {
-      fault "slice [$slice getName] stands [um [expr {[$box yMin] - [$core yMin]}]] um above the south core edge"
+    set height [um [expr {[$box yMin] - [$core yMin]}]]
+    if {$height < $port_band || $height > $port_band + 0.5} {
+      fault "slice [$slice getName] stands $height um above the south core edge, over a port band of $port_band um"
     }
     if {$previous ne ""} {
       set channel [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
@@ -252,7 +254,7 @@ if {$level eq "xwb_top"} {
     set previous $slice
   }
   if {$faults == $before} {
-    pass "[llength $slices] slices in a row on the south core edge, channels of at most $max_slice_channel um"
+    pass "[llength $slices] slices in a row over the port band, channels of at most $max_slice_channel um"
   }
 
   # channel pins straight beneath the slice pins
@@ -268,7 +270,17 @@ if {$level eq "xwb_top"} {
       }
       set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
       set pin_x [expr {$slice_x + ([$shape xMin] + [$shape xMax]) / 2}]
-      foreach bterm [[$iterm getNet] getBTerms] {
+
+      # through the port's buffer in the band beneath the slice
+      set bterms [[$iterm getNet] getBTerms]
+      foreach other [[$iterm getNet] getITerms] {
+        set buffer [$other getInst]
+        if {$buffer ne [$iterm getInst] && [string match BUF* [[$buffer getMaster] getName]]} {
+          set far [expr {[$other isInputSignal] ? [$buffer findITerm Y] : [$buffer findITerm A]}]
+          lappend bterms {*}[[$far getNet] getBTerms]
+        }
+      }
+      foreach bterm $bterms {
         set port_box [$bterm getBBox]
         set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
         if {$port_x != $pin_x || [edge_of $bterm] ne "bottom"} {

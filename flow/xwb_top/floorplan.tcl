@@ -35,12 +35,12 @@ set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 
 # outline
-# The slices fill the south edge from the west column on. The height follows from the strip's
-# aspect ratio, and what the slices leave of it is the north band.
+# The slices stand in a row above the port band from the west column on. The height follows
+# from the strip's aspect ratio, and what the slices leave of it is the north band.
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 set slice_pitch [snap_up [expr {$slice_width + $slice_channel}] $slice_step_x]
 set first_slice_x [snap_up [expr {$die_margin + $west_column}] $slice_step_x]
-set slice_y [snap_up $die_margin $slice_step_y]
+set slice_y [snap_up [expr {$die_margin + $port_rows * $row_height + $macro_halo}] $slice_step_y]
 set core_right [snap_up [expr {$first_slice_x + 7 * $slice_pitch + $slice_width}] $site_width]
 set die_width [expr {$core_right + $die_margin}]
 set core_height [snap_up [expr {$die_width / $aspect_ratio - 2 * $die_margin}] [expr {8 * $row_height}]]

@@ -20,25 +20,8 @@ check_supplies
 global_placement -timing_driven -density $place_density -skip_initial_place
 save_stage 2_global
 
-# port buffers
-# The channel ports stand beneath their slices, where the top has no rows, so their buffers
-# are taken out again and the slices' own port buffers drive them.
+# port buffers, those of the channel ports in the band beneath the slices
 buffer_ports -inputs -outputs
-set channel_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![string match ch* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend channel_buffers [$inst getName]
-    }
-  }
-}
-if {[llength $channel_buffers] > 0} {
-  remove_buffers [get_cells $channel_buffers]
-}
 
 # repair and legalize
 estimate_parasitics -placement

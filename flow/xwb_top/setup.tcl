@@ -17,6 +17,10 @@ set west_column 24.0
 set slice_channel 8.0
 set max_slice_channel 10.0
 set macro_halo 2.0
+
+# The slices stand above a band of rows that holds the buffers of the channel ports beneath
+# them, clear of the slices' halo.
+set port_rows 6
 set macro_orientations {R0}
 
 # Slices stand on a common multiple of the pitches of the tracks that they use (M1 to M6), so
@@ -40,12 +44,13 @@ set bump_pitch 50.0
 
 # scan
 # The top's own flops join the four chains of group 0 behind slice 1. The phase generator and the
-# scan-enable registers keep plain flops, since they run the shift themselves.
+# scan-enable registers keep plain flops, since they run the shift themselves. So do the first
+# stages of the synchronizers, which must feed their second stage and nothing else.
 set scan_chains 16
 set scan_in_port scan_in
 set scan_out_port scan_out
 set top_chains 4
-set scan_exclude {u_scan_phase.* u_scan_enable.*}
+set scan_exclude {u_scan_phase.* u_scan_enable.* *.first_stage*}
 set scan_enable_sources {u_slice0/scan_en}
 
 # placement
@@ -63,7 +68,8 @@ set clock_skew 30
 set clock_slew 55
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# repair
+# repair, in the functional mode and both scan modes
+set test_modes {shift capture}
 set hold_margin 5
 set eco_setup_margin 10
 
