@@ -5,8 +5,9 @@ proc read_constraints {sdc} {
   set faults [regexp -all -line -inline {^.*(?:WARNING|ERROR).*$} $messages]
   # Constraints that take the mean clock arrival time the design as they are read, and the first
   # timing of a session warns about a fast library's missing arcs (STA-1122) and about tied pins
-  # of a block's model (STA-3793), which are no faults of the constraints.
-  foreach timing_message {STA-1122 STA-3793} {
+  # of a block's model (STA-3793), which are no faults of the constraints. With several modes,
+  # each read names the scene that it times first (STA-1556).
+  foreach timing_message {STA-1122 STA-3793 STA-1556} {
     set faults [lsearch -all -inline -not $faults "*$timing_message*"]
   }
   if {[llength $faults] > 0} {

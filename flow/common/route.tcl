@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 if {$::env(ROUTE_STEP) eq "global"} {
   open_stage 3_cts {slow fast}
   set_propagated_clock [all_clocks]
+  if {[info exists test_modes]} {
+    add_test_modes
+  }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
   set_signoff_parts -noise_cures 0

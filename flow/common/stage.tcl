@@ -11,12 +11,30 @@ proc open_stage {name {corners {}}} {
     set ::corners slow
   }
   read_db $::block_dir/$name.odb
+  if {[info exists ::test_modes]} {
+    set_mode func
+  }
   read_constraints $::sdc_file
   if {[llength [info procs adjust_constraints]] > 0} {
     adjust_constraints
   }
   set_wire_values
   set_dont_use $::dont_use_cells
+}
+
+# The scan modes join the functional one, each with a scene at every corner, so that repair
+# sees the hold of the chains, which the functional mode does not time.
+proc add_test_modes {} {
+  foreach mode $::test_modes {
+    set_mode $mode
+    foreach corner $::corners {
+      set blocks [expr {[info exists ::block_views] ? [dict get $::block_views $corner] : {}}]
+      define_scene ${mode}_$corner -mode $mode -liberty [list {*}[corner_libs $corner] {*}$::sram_libs {*}$blocks]
+    }
+    read_constraints [file join [file dirname $::sdc_file] ${::design}_$mode.sdc]
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
 }
 
 proc save_stage {name} {

@@ -48,16 +48,54 @@ if {[llength $phase_pins] != 2} {
 share_clock_net $phase_pins
 estimate_parasitics -placement
 
+# phase pins of the muxes
+# In the scan modes a register is clocked at its mux's phase pin plus the tree behind the mux,
+# which the core or bus clock measures from the mux's other pin. Each phase pin is delayed until
+# that sum is the same at every mux, so that each phase reaches its registers as evenly as the
+# core clock and the phases stay their period apart. Phase g rises g scan clock periods after
+# phase 0.
+set scan_period 1000.0
+set core_pins {}
+foreach name {clk_top[0] clk_top[1] clk_top[2] clk_top[3] clk_middle} {
+  lappend core_pins {*}[register_clock_pins [$block findNet $name]]
+}
+set core_mean [mean_pin_arrival $core_pins]
+set reach {}
+foreach mux $muxes name $clock_mux_nets {
+  set phase 0
+  regexp {^clk_group\[([0-3])\]$} $name -> phase
+  set registers [register_clock_pins [$block findNet $name]]
+  set tree [expr {[llength $registers] > 0 ? [mean_pin_arrival $registers] : $core_mean}]
+  set phase_arrival [expr {[pin_arrival [$mux findITerm A2]] - $phase * $scan_period}]
+  dict set reach $name [expr {$phase_arrival - [pin_arrival [$mux findITerm B2]] + $tree}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $reach]]
+foreach mux $muxes name $clock_mux_nets {
+  set lag [expr {$latest - [dict get $reach $name]}]
+  set count 0
+  if {$lag > 5.0} {
+    set phase_net [[$mux findITerm A2] getNet]
+    set phase_pins {}
+    foreach iterm [$mux getITerms] {
+      if {[$iterm getNet] eq $phase_net} {
+        lappend phase_pins $iterm
+      }
+    }
+    set aim [expr {[pin_arrival [$mux findITerm A2]] + $lag}]
+    set count [delay_clock_pins $phase_pins $aim $clock_delay_buffer \
+      "phase_delay_[string map {[ _ ] {}} $name]"]
+  }
+  puts [format "clock: %s phase pin %.1f ps behind the latest mux, %d delay buffers" $name $lag $count]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # scan enable registers
 # In the scan modes each phase reaches the slices and the top's registers through a mux and the
 # tree, while the registers that retime the scan enable sit on the phase nets themselves. Each
 # stands amid the pins that it drives, and a chain of buffers clocks it as late as the
 # registers that it feeds, so that the enables need no hold cells and the phases' port budgets
 # count from the tree.
-set core_pins {}
-foreach name {clk_top[0] clk_top[1] clk_top[2] clk_top[3] clk_middle} {
-  lappend core_pins {*}[register_clock_pins [$block findNet $name]]
-}
 set core_mean [mean_pin_arrival $core_pins]
 set enable_registers {}
 foreach inst [$block getInsts] {
@@ -86,6 +124,7 @@ report_corners
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+add_test_modes
 estimate_parasitics -placement
 
 # repair at both corners
