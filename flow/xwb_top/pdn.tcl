@@ -21,8 +21,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 set bump_strap 8.0
 add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing [expr {$bump_pitch - $bump_strap}] \
   -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 - $bump_strap / 2}]
