@@ -45,12 +45,13 @@ set bump_pitch 50.0
 # scan
 # The top's own flops join the four chains of group 0 behind slice 1. The phase generator and the
 # scan-enable registers keep plain flops, since they run the shift themselves. So do the first
-# stages of the synchronizers, which must feed their second stage and nothing else.
+# stages of the synchronizers, which must feed their second stage and nothing else, and both
+# stages of the reset synchronizers, whose inputs stay asynchronous in the scan modes.
 set scan_chains 16
 set scan_in_port scan_in
 set scan_out_port scan_out
 set top_chains 4
-set scan_exclude {u_scan_phase.* u_scan_enable.* *.first_stage*}
+set scan_exclude {u_scan_phase.* u_scan_enable.* *.first_stage* *reset*_sync.*}
 set scan_enable_sources {u_slice0/scan_en}
 
 # placement
