@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 .PHONY: help
 help:
-	@echo "targets: model bench synth place ci signoff clean"
+	@echo "targets: model bench synth place route gds ci signoff handoff clean"
 
 include $(wildcard tools/*.mk)
 include $(wildcard model/model.mk)
