@@ -27,7 +27,7 @@ step() {
 }
 
 step model-test make model-test
-step bench-slice signoff run signoff/xwb_slice.toml --only lock,design,bench,mutants -j "$threads" --out "$out/bench_slice"
+step bench-slice signoff run signoff/xwb_slice.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$out/bench_slice"
 step bench-top signoff run signoff/xwb_top.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$out/bench_top"
 step synth make synth THREADS="$threads"
 step layout make layout-ci THREADS="$threads"
