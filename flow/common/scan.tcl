@@ -135,9 +135,31 @@ proc order_chain {flops across first} {
   return $order
 }
 
+# Where clock domains are given, a chain takes the flops of one domain after another, from west
+# to east by their mean place, so that it crosses between clock trees only a few times.
+proc order_by_domain {flops domains across first} {
+  set members {}
+  foreach flop $flops {
+    dict lappend members [dict get $domains [$flop getName]] $flop
+  }
+  set keyed {}
+  dict for {domain group} $members {
+    set total 0.0
+    foreach flop $group {
+      set total [expr {$total + [lindex [instance_center $flop] 0]}]
+    }
+    lappend keyed [list $domain [expr {$total / [llength $group]}]]
+  }
+  set order {}
+  foreach entry [lsort -real -index 1 $keyed] {
+    lappend order {*}[order_chain [dict get $members [lindex $entry 0]] $across $first]
+  }
+  return $order
+}
+
 # Flops are cut into equal bands along the given axis, one band a chain. Chain c starts on the
 # net in heads, and its last flop drives the port in tails, which was tied or driven until now.
-proc stitch_scan_chains {flops axis across first heads tails enable map_file} {
+proc stitch_scan_chains {flops axis across first heads tails enable map_file {domains {}}} {
   set block [ord::get_db_block]
   set index [expr {$axis eq "x" ? 1 : 2}]
   set flops [lsort -integer -index $index [lmap flop $flops { list $flop {*}[instance_center $flop] }]]
@@ -147,7 +169,12 @@ proc stitch_scan_chains {flops axis across first heads tails enable map_file} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first_flop [expr {$chain * $count / $chains}]
     set last_flop [expr {($chain + 1) * $count / $chains - 1}]
-    set order [order_chain [lmap entry [lrange $flops $first_flop $last_flop] { lindex $entry 0 }] $across $first]
+    set band [lmap entry [lrange $flops $first_flop $last_flop] { lindex $entry 0 }]
+    if {[dict size $domains] == 0} {
+      set order [order_chain $band $across $first]
+    } else {
+      set order [order_by_domain $band $domains $across $first]
+    }
     set previous [lindex $heads $chain]
     foreach flop $order {
       [$flop findITerm SE] connect $enable
