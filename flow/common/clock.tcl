@@ -154,7 +154,7 @@ proc register_clock_pins {net} {
 proc delay_clock_pins {iterms aim buffer name} {
   set block [ord::get_db_block]
   set source [[lindex $iterms 0] getNet]
-  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  lassign [[lindex $iterms 0] getAvgXY] -> x y
   set tail [odb::dbNet_create $block $name]
   $tail setSigType CLOCK
   foreach iterm $iterms {
