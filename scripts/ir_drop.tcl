@@ -223,7 +223,7 @@ if {$::env(BUMP_PITCH) ne ""} {
     }
     set port [lindex [$net getBTerms] 0]
     set source [odb::dbBPin_create $port]
-    set bumps 0
+    set bumps {}
     foreach strap $straps {
       lassign $strap x0 y0 x1 y1
       for {set y [expr {[$die yMin] + $pitch / 2}]} {$y < [$die yMax]} {incr y $pitch} {
@@ -231,10 +231,11 @@ if {$::env(BUMP_PITCH) ne ""} {
         set high [expr {min($y + $pad / 2, $y1)}]
         if {$high > $low} {
           odb::dbBox_create $source [$tech findLayer M9] $x0 $low $x1 $high
-          incr bumps
+          dict set bumps [list [expr {($x0 + $x1) / 2 / $pitch}] $y] 1
         }
       }
     }
+    set bumps [dict size $bumps]
     $source setPlacementStatus FIRM
     note "$level $mode: $name fed at $bumps bumps on [llength $straps] M9 straps"
     if {$bumps == 0} {

@@ -12,8 +12,9 @@ set_voltage_domain -power VDD -ground VSS
 
 # core grid
 # Rails and the M5 and M6 straps serve the top's own rows and stop at the slices. M7 straps run
-# over the whole strip and cross the slices' M6 straps. M8 carries current along the strip and
-# M9 takes it from the bumps, one strap under each column of bumps, VDD and VSS alternating.
+# over the whole strip and cross the slices' M6 straps, 0.6 um wide, under the deck's 0.64 um. M8
+# carries current along the strip and M9 takes it from the bumps, under each column of bumps,
+# VDD and VSS alternating.
 # The vias of M6 to M7 and M7 to M8 are spaced at 78 nm and those of M8 to M9 at 114 nm, since
 # the grid's default via arrays break the cut spacing of the rule deck there.
 define_pdn_grid -name core -pins $max_supply_layer
@@ -21,11 +22,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.6 -spacing 3.0 -pitch 7.2 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
-set bump_strap 8.0
-add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing [expr {$bump_pitch - $bump_strap}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 - $bump_strap / 2}]
+
+# Under each column of bumps four M9 straps 1.8 um wide share 7.8 um, since the deck allows
+# M9 no wider than 2 um.
+set bump_strap 1.8
+set bump_straps 4
+for {set strap 0} {$strap < $bump_straps} {incr strap} {
+  set offset [expr {$bump_pitch / 2 - ($bump_straps * 2.0 - 0.2) / 2 + $strap * 2.0}]
+  add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing [expr {$bump_pitch - $bump_strap}] \
+    -pitch [expr {2 * $bump_pitch}] -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
