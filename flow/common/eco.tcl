@@ -3,7 +3,7 @@ source $flow_dir/common/stage.tcl
 set ::clock_tree_built 1
 open_stage 5_route {slow fast}
 set_propagated_clock [all_clocks]
-if {[info exists test_modes]} {
+if {[info exists test_modes] && "eco" in $test_mode_stages} {
   add_test_modes
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

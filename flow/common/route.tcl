@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 if {$::env(ROUTE_STEP) eq "global"} {
   open_stage 3_cts {slow fast}
   set_propagated_clock [all_clocks]
-  if {[info exists test_modes]} {
+  if {[info exists test_modes] && "groute" in $test_mode_stages} {
     add_test_modes
   }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

@@ -33,6 +33,23 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# slices' clock
+# The tree builder clocks the slices ahead of the top's registers, which the channel's ready
+# input can't afford: its budget counts from the top's mean arrival and has the port buffer in
+# its path. Every slice's clock pin is delayed by the same amount, which the slices' outputs
+# can spare.
+foreach inst [memory_instances] {
+  if {[[$inst getMaster] getName] ne "xwb_slice"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set aim [expr {[pin_arrival $pin] + $slice_clock_delay}]
+  set count [delay_clock_pins [list $pin] $aim $clock_delay_buffer "slice_clock_[$inst getName]"]
+  puts [format "clock: %s at %.1f ps behind %d buffers, aim %.1f ps" [$inst getName] [pin_arrival $pin] $count $aim]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # phase generator
 # The tree builder clocks the two phase registers apart, by the trees behind their phases. The
 # phase reset input counts from their mean, so both take the later clock.
@@ -54,7 +71,16 @@ estimate_parasitics -placement
 # that sum is the same at every mux, so that each phase reaches its registers as evenly as the
 # core clock and the phases stay their period apart. Phase g rises g scan clock periods after
 # phase 0.
+# Each mux takes its phase on two pins, and the tree builder may feed them from two leaves. The
+# mux output then rises with the later and falls with the earlier, which opens a gap of
+# 100 ps and more between early and late arrival, so both pins take the net of the later.
 set scan_period 1000.0
+foreach mux $muxes {
+  set pins [lmap pin_name $mux_phase_pins { $mux findITerm $pin_name }]
+  share_clock_net $pins
+}
+estimate_parasitics -placement
+
 set core_pins {}
 foreach name {clk_top[0] clk_top[1] clk_top[2] clk_top[3] clk_middle} {
   lappend core_pins {*}[register_clock_pins [$block findNet $name]]
@@ -74,13 +100,7 @@ foreach mux $muxes name $clock_mux_nets {
   set lag [expr {$latest - [dict get $reach $name]}]
   set count 0
   if {$lag > 5.0} {
-    set phase_net [[$mux findITerm A2] getNet]
-    set phase_pins {}
-    foreach iterm [$mux getITerms] {
-      if {[$iterm getNet] eq $phase_net} {
-        lappend phase_pins $iterm
-      }
-    }
+    set phase_pins [lmap pin_name $mux_phase_pins { $mux findITerm $pin_name }]
     set aim [expr {[pin_arrival [$mux findITerm A2]] + $lag}]
     set count [delay_clock_pins $phase_pins $aim $clock_delay_buffer \
       "phase_delay_[string map {[ _ ] {}} $name]"]
@@ -124,7 +144,9 @@ report_corners
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
-add_test_modes
+if {"cts" in $test_mode_stages} {
+  add_test_modes
+}
 estimate_parasitics -placement
 
 # repair at both corners

@@ -59,18 +59,29 @@ set place_density 0.50
 
 # clock tree, in ps
 # Each mux passes clk_core on B2 and C2 (the synthesized mux keeps its consensus term), hclk
-# likewise for the bus clock.
+# likewise for the bus clock, and its scan phase on A2 and C1.
 set clock_mux_nets {clk_group[0] clk_group[1] clk_group[2] clk_group[3] clk_top[0] clk_top[1] clk_top[2] clk_top[3] clk_middle clk_host}
+set mux_phase_pins {A2 C1}
 set mux_stand_in BUFx2_ASAP7_75t_R
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set phase_registers u_scan_phase.*
 set scan_enable_registers u_scan_enable.*
 set clock_skew 30
+
+# The slices' clock pins lag the tree by at least this much (one buffer gives about 40 ps at SS),
+# for the channel's ready input, which missed by 20 ps at SS without it, while the slices'
+# outputs had 70 ps to spare.
+set slice_clock_delay 25.0
 set clock_slew 55
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # repair, in the functional mode and both scan modes
+# The scan modes join from global routing on. At the clock tree stage their estimates of the
+# long phase trees padded hold at the ingress inputs far beyond what routed wires need, and the
+# padding cost the functional setup there (7.5% against 8.6% of the cell area in hold buffers,
+# worst functional setup -6 ps against -23 ps, on otherwise equal runs).
 set test_modes {shift capture}
+set test_mode_stages {groute eco}
 set hold_margin 5
 set eco_setup_margin 10
 
