@@ -8,8 +8,7 @@ and corners, the clock and power plans, and the design's own hazards. Rows R1
 to R13 were found before any design work, and rows S1 to S4 in a second
 reading of the ordering, reset and test rules. Every fix is part of the
 specification. Bench runs are named by their plusargs name (``+test=NAME``),
-the project's own checks by their make target, and checks that do not exist
-yet are marked planned.
+and the project's own checks by their make target.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +107,8 @@ yet are marked planned.
      - high
      - IR sources are points along the M9 straps under each pad, those straps
        are widened, and the 3% is split 0.5% slice and 2.5% top.
-     - sign-off ir at each level, IR script per mode at 1.25 times power with
-       both levels summed (planned)
+     - sign-off ir at each level, ``make ir-drop`` (each mode at 1.25 times
+       power, both levels summed)
    * - R11
      - ``scan_en`` from one west-end port timed to ``scan_ph0`` reaches
        group 1 about 0.7 ns late with a 1.6 ns input budget, and one
@@ -137,8 +136,9 @@ yet are marked planned.
      - medium
      - The top's flops above each group take a mux of their own beside that
        group's mux and share the clock path with their slices down to it.
-     - flat timing across the hierarchy (planned), skew and group offsets
-       (planned), ``check-cells`` (hold-buffer area), sign-off clocks
+     - ``make flat-timing`` (both levels flat, every mode at SS and FF),
+       ``make clock-skew`` (skew and group offsets), ``check-cells``
+       (hold-buffer area), sign-off clocks
    * - S1
      - A rewrite whose header waits at the queue head behind admission never
        replaced the copy being encrypted, and the old copy reached the

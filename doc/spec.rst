@@ -603,7 +603,14 @@ each group on that group's phase. The second register drives the scan enables
 of the group's slices and the test enables of the clock gates in the group.
 Every scan-enable path then has a whole shift period. There are four chains
 per group, each threading slice 2g and then slice 2g + 1, and the chains of
-group 0 also thread the top's flops. The scan protocol, with the two
+group 0 also thread the top's flops. The first stage of every synchronizer is
+a plain flop outside the chains, so that it feeds its second stage and
+nothing else in every mode.
+
+Each phase reaches its registers through a clock mux and the tree behind it,
+which the core or bus clock shares. The layout delays the phase input of each
+mux until every phase arrives at its registers as late as the latest, so a
+phase group is as even as the core clock and the group offsets stay at 1 ns. The scan protocol, with the two
 retiming stages, is given in the interface, section Test, and in the
 integration notes, section Scan protocol.
 
@@ -630,7 +637,7 @@ The block is a strip between the buffer manager to the north and the channel
 controllers to the south. The slices stand in one row along the south edge,
 with channels of at most 10 um between them (8.064 um in the layout), so the
 channel pins of slice k lie
-straight beneath it. The north band above the slices carries the ingress bus,
+straight beneath it, each behind a port buffer in a narrow band of rows. The north band above the slices carries the ingress bus,
 its pipeline registers and the branch registers. Ingress pins and ``clk_core``
 are at the middle of the north edge. A column at the west end holds the
 AHB-Lite registers, the crossings, the phase generator, the scan-enable
@@ -676,8 +683,9 @@ gives 52.7% at these estimates. The layout flow derives the outline in the
 same way from the synthesized netlist: its cell area with the area that the
 scan flops add, grown by 16% for the clock tree and timing repair, the SRAMs
 and the taps, at 53%. The width is set by the row of SRAMs and pin channels
-described below, and the height follows from the area. The layout run
-``slice_place_04`` gave the following outline, which later runs keep:
+described below, and the height follows from the area. For the synthesized
+netlist of the frozen RTL (4,185.5 um2 of cells and 536.0 um2 that the scan
+flops add) it gives the outline of the present layouts:
 
 .. list-table::
    :header-rows: 1
@@ -686,13 +694,14 @@ described below, and the height follows from the area. The layout run
    * - figure of the layout runs
      - value
    * - die
-     - 152.496 x 166.320 um
+     - 152.496 x 168.480 um
    * - core
-     - 148.176 x 162.000 um (600 rows)
-   * - utilization at placement (cells, taps and SRAMs over the core)
-     - 50.1%
+     - 148.176 x 164.160 um (608 rows)
+   * - utilization of the routed slice (cells, taps and SRAMs over the core)
+     - 51.1%
 
-The 2.9 points below 53% are left for the clock tree and hold repair. The SRAMs take 7,174 um2, 30% of the core. SRAM
+The growth of 16% proved larger than the routed slice needed, so the outline
+at RTL freeze below is taken from the routed area instead. The SRAMs take 7,174 um2, 30% of the core. SRAM
 hold (50 ps in their Liberty) is met by clocking the SRAMs slightly ahead of
 the flops that launch into them, not by delay cells, since about 800 SRAM
 inputs per slice would otherwise take several thousand hold buffers. The hold
@@ -710,6 +719,54 @@ the core width of 148.176 um (the next multiple of eight sites). The key RAM sit
 cipher stages run through the south half, 76 um high, toward the serializer
 beneath the channel pins. Ingress, clock and scan pins are on the slice's north
 edge.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit ``ff3f485``. From then on an RTL change needs a
+reason from a report, a review or a failing test, and its commit names it.
+
+The frozen outline is derived from the routed slice of that RTL, whose
+standard cells and taps take 5,246 um2 without fill and whose SRAMs take
+7,174 um2 (``make check-floorplan-slice FLOORPLAN_STAGE=final`` on the layout
+of the slice's last sign-off). At 53% the core needs 23,434 um2. The width
+stays at 148.176 um, set by the row of SRAMs, so the height is 158.15 um, or
+586 rows of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outline
+     - at 53% (frozen)
+     - present layout
+   * - slice core
+     - 148.176 x 158.220 um
+     - 148.176 x 164.160 um
+   * - slice die
+     - 152.496 x 162.540 um
+     - 152.496 x 168.480 um
+   * - slice die area
+     - 24,786.7 um2
+     - 25,692.5 um2
+   * - slice utilization
+     - 53.0%
+     - 51.1%
+   * - strip die
+     - 1,304.802 x 218.160 um
+     - 1,304.802 x 218.160 um
+   * - strip die area
+     - 284,655.6 um2
+     - 284,655.6 um2
+   * - strip core
+     - 1,300.482 x 213.840 um
+     - 1,300.482 x 213.840 um
+
+The strip's length is set by the slices' width, the channels and the west
+column, and its height by its aspect ratio of six, so the shorter slice only
+widens the north band, by 5.94 um. The present layouts keep the 608-row slice
+core, which was derived from the synthesized area grown by 16% before the
+routed area was known. The next layout of the slice takes the frozen outline.
 
 Strip
 -----
@@ -733,23 +790,27 @@ Strip
    * - length
      - 1,290
      - 1,304.802
+   * - port band beneath the slices
+     -
+     - 3.792
    * - slice height
      - 160
-     - 166.320
+     - 168.480
    * - north band
      - 40
-     - 47.376
+     - 41.568
    * - die margins
      -
-     - 4.464
+     - 4.320
    * - height
      - 200
      - 218.160
 
-The layout figures are those of the layout runs ``top_place_03`` and
-``top_place_04``. The flow places the slices 160.560 um apart from the west
-column on, which leaves channels of 8.064 um, and takes the height from the
-strip's aspect ratio, so the north band is what the slices leave of it. The
+The layout figures are those of the layout run ``top_route_modes``. The flow
+places the slices 160.560 um apart from the west column on, which leaves
+channels of 8.064 um. They stand above a band of six rows and the slices' halo
+of 2 um, which holds the buffers of the channel ports. The height follows from
+the strip's aspect ratio, so the north band is what the slices leave of it. The
 strip is 1,304.802 x 218.160 um, six times as long as it is tall.
 The north band is sized by its wiring, not by its cells. The trunk carries
 about 320 horizontal wires (256 data bits, the LBA number, key slot, frame
