@@ -21,8 +21,11 @@ for {set group 0} {$group < 4} {incr group} {
 if {$mode eq "func"} {
   # scan_mode holds every scan flop's SE at 0, so the slices' chain inputs capture nothing. The
   # timer still times them, since the slice's view and the kit's scan flops check SI whatever SE is.
-  # The assertion functional_scan_off in xwb_scan_enable holds every group's enable low in each bench run
-  set_false_path -to [get_pins u_slice*/scan_in*]
+  # The assertion functional_scan_off in xwb_scan_enable holds every group's enable low in each bench run.
+  # The cut names the pins with -through, because they end the paths only where the slices are
+  # hard macros and are hierarchical pins when the slices are linked as netlists. It ends at the
+  # capture clock so that the scan flops behind the pins are not left as unconstrained endpoints.
+  set_false_path -through [get_pins u_slice*/scan_in*] -to [get_clocks clk_core]
 
   # the tester reads the chain outputs only in the scan modes
   set_false_path -to [get_ports scan_out*]
