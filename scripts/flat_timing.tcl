@@ -155,6 +155,8 @@ foreach line [split $annotation \n] {
   if {$driver eq "" || $loads} {
     puts "unannotated $name"
     incr unannotated
+  } else {
+    puts "unloaded $name"
   }
 }
 with_output_to_variable setup_check { check_setup -verbose }
