@@ -7,7 +7,7 @@ TOP_SDC ?= constraints/xwb_top_func.sdc
 
 # the stage that the final database of each level is finished from
 SLICE_FINISH_FROM ?= 5_route
-TOP_FINISH_FROM ?= 6_eco
+TOP_FINISH_FROM ?= 7_eco
 
 # the slice's views for the top come from its final database; 2_place gives early ones
 SLICE_VIEW_STAGE ?= final
@@ -178,6 +178,9 @@ $(TOP_LAYOUT)/5_route.odb: flow/xwb_top/route.tcl $(TOP_LAYOUT)/4_groute.odb $(T
 
 $(TOP_LAYOUT)/6_eco.odb: flow/xwb_top/eco.tcl $(TOP_LAYOUT)/5_route.odb $(TOP_SETUP)
 	$(call run_layout,$<,$(@D)/6_eco.log)
+
+$(TOP_LAYOUT)/7_eco.odb: flow/xwb_top/fix.tcl $(TOP_LAYOUT)/6_eco.odb $(TOP_SETUP)
+	$(call run_layout,$<,$(@D)/7_eco.log)
 
 $(TOP_LAYOUT)/final.odb: export FINISH_FROM = $(TOP_FINISH_FROM)
 $(TOP_LAYOUT)/final.odb: flow/xwb_top/finish.tcl $(TOP_LAYOUT)/$(TOP_FINISH_FROM).odb $(TOP_SETUP)
