@@ -24,3 +24,17 @@ flat_shift_slow,2026-12-25,19becbb,xwb_top,flat,-0.569,-2.329,-0.148,,,,
 flat_shift_fast,2026-12-25,19becbb,xwb_top,flat,0.042,0.000,-0.126,,,,
 flat_capture_slow,2026-12-25,19becbb,xwb_top,flat,-0.569,-2.329,-0.148,,,,
 flat_capture_fast,2026-12-25,19becbb,xwb_top,flat,0.042,0.000,-0.126,,,,
+top_route_05,2026-12-26,0eeb09a,xwb_top,6_eco,-0.021,-0.372,0.003,,0,4005.5,
+top_route_06,2026-12-26,97a43d9,xwb_top,6_eco,-0.024,-1.173,0.005,,0,4087.3,
+top_route_07,2026-12-26,311c8db,xwb_top,6_eco,-0.003,-0.003,-0.230,,0,4239.6,
+top_route_08,2026-12-26,311c8db,xwb_top,6_eco,-0.033,-0.104,0.002,,0,4147.9,
+top_route_09,2026-12-26,44f4613,xwb_top,6_eco,-0.023,-8.092,-0.088,,0,3967.3,
+top_route_10,2026-12-26,44f4613,xwb_top,6_eco,-0.006,-0.182,-0.030,,0,3980.6,
+top_route_11,2026-12-26,44f4613,xwb_top,6_eco,-0.031,-5.748,-0.010,,0,3899.7,
+top_route_12,2026-12-26,d09f3a3,xwb_top,signoff,-0.000388,,0.000087,,0,3980.6,
+flat_final_func_slow,2026-12-26,d09f3a3,xwb_top,flat,-0.051,-32.268,0.027,,,,
+flat_final_func_fast,2026-12-26,d09f3a3,xwb_top,flat,0.186,0.000,0.004,,,,
+flat_final_shift_slow,2026-12-26,d09f3a3,xwb_top,flat,0.108,0.000,0.008,,,,
+flat_final_shift_fast,2026-12-26,d09f3a3,xwb_top,flat,0.271,0.000,0.000,,,,
+flat_final_capture_slow,2026-12-26,d09f3a3,xwb_top,flat,0.108,0.000,0.008,,,,
+flat_final_capture_fast,2026-12-26,d09f3a3,xwb_top,flat,0.271,0.000,0.000,,,,

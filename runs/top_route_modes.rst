@@ -81,3 +81,61 @@ top_route_11  scan modes at the ECO stage only            6.3%          -30.8   
 The hold buffers are a share of the top's cell area, and setup and hold are
 the worst slack over every mode and corner. ``top_route_10`` was kept and
 rebuilt on the main build as the final layout.
+
+Final layout and its sign-off
+-----------------------------
+
+``top_route_12`` is ``top_route_10`` rebuilt on the main build with the flow of
+commit dbe1b8f, with the slice of its last sign-off left as it was. Its whole
+sign-off run read the constraints of commit d09f3a3 (lines in
+``runs/signoff_xwb_top.txt``)::
+
+    PASS  drc          3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  slack        setup/func/SS: -0.000388 ns (at least 0), s_axis_tdata[152] to
+                       u_ingress_queue.entries[0][152]$_DFFE_PP_/D; 2 of 14845 endpoints miss
+    FAIL  crossings    nothing fails under the pending row xwb_top:crossings:reset/*
+    FAIL  ir           nothing fails under the pending row xwb_top:ir:*
+    FAIL  electrical   nothing fails under the pending row xwb_top:electrical:port_buffers
+
+The three failures are rows of the open-item list that this layout fixed,
+and which the run read before they were taken out. Worst slack by mode and
+corner, in ps:
+
+=======  ======  ======  ======
+mode     corner  setup   hold
+=======  ======  ======  ======
+func     SS      -0.4    +27.5
+func     TT      +138.7  +15.6
+func     FF      +208.9  +4.1
+shift    SS      +127.8  +8.1
+shift    TT      +232.2  +6.4
+shift    FF      +271.0  +0.1
+capture  SS      +127.8  +8.1
+capture  TT      +232.2  +6.4
+capture  FF      +271.0  +0.1
+=======  ======  ======  ======
+
+The one miss is an ingress input whose path carries four hold buffers for the
+scan modes' hold. The routed ECO stage ``7_eco`` (``flow/xwb_top/fix.tcl``)
+gives the third of them a stronger size, which the router's own timing shows
+6 ps faster at SS and 2 ps at FF with hold kept in every mode, and routes the
+changed nets again with no violation. Its layout is ``top_route_13``.
+
+The own checks on ``top_route_12``: the floorplan check, the scan shift
+simulation through all 16 chains of the top and the 4 of the slice, and the
+four-state reset check pass. The top's SLVT share is 0.1% and its hold
+buffers take 7.5% of its cell area. Skew within every group and the phase
+offsets pass (``make clock-skew``: functional groups 10 to 66 ps, phase groups
+15 to 60 ps, offsets 0.952 to 1.029 ns at SS). Static IR drop at 1.25 times
+power sums to 2.29% in the functional mode and 0.99% in shift (estimates,
+with the SRAMs' assumed power). Flat timing meets every mode but the
+functional one, which misses by 51 ps at SS at ``ch2_ready``: the flat run
+counts the channel budgets from a mean clock arrival that takes in the
+slices' registers, about 120 ps earlier than the top's own, and its
+check_setup warns of register clock pins that the scan phases reach as data
+behind the clock muxes.
+
+Not checked here: the top's Liberty view against a flat run of its own, and
+the SRAMs' timing beyond their typical view.
