@@ -38,3 +38,4 @@ flat_final_shift_slow,2026-12-26,d09f3a3,xwb_top,flat,0.108,0.000,0.008,,,,
 flat_final_shift_fast,2026-12-26,d09f3a3,xwb_top,flat,0.271,0.000,0.000,,,,
 flat_final_capture_slow,2026-12-26,d09f3a3,xwb_top,flat,0.108,0.000,0.008,,,,
 flat_final_capture_fast,2026-12-26,d09f3a3,xwb_top,flat,0.271,0.000,0.000,,,,
+top_route_13,2026-12-26,97f7f30,xwb_top,signoff,0.000254,,0.000087,,0,3980.6,

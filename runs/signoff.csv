@@ -15,3 +15,20 @@ xwb_slice,setup_slack_ns,0.01377
 xwb_slice,synth_cells,25192
 xwb_slice,timed_endpoints,46935
 xwb_slice,wire_length_um,263224
+xwb_top,bench_cycles,7793
+xwb_top,bench_first_word_cycles,40
+xwb_top,bench_min_slice_gbps,4.8002
+xwb_top,bench_single_slice_gbps,4.8002
+xwb_top,cell_area_um2,3980.57
+xwb_top,core_area_um2,278095
+xwb_top,die_area_um2,284656
+xwb_top,excepted_endpoints,876
+xwb_top,exceptions,17
+xwb_top,hold_slack_ns,8.7e-05
+xwb_top,max_delays_ns,0.8333
+xwb_top,period_ns,0.8333
+xwb_top,power_mw,270.481
+xwb_top,setup_slack_ns,0.000254
+xwb_top,synth_cells,15064
+xwb_top,timed_endpoints,58953
+xwb_top,wire_length_um,564716

@@ -139,3 +139,19 @@ behind the clock muxes.
 
 Not checked here: the top's Liberty view against a flat run of its own, and
 the SRAMs' timing beyond their typical view.
+
+Sign-off of the ECO layout
+--------------------------
+
+The whole run with ``--record`` on ``top_route_13`` ended in SIGNOFF PASS
+(lines in ``runs/signoff_xwb_top.txt``, figures in ``runs/signoff.csv``).
+Functional setup at SS went from -0.388 ps to +0.254 ps, and every other
+worst slack stayed as in the table above (hold +0.087 ps at FF in the scan
+modes)::
+
+    PASS  slack        54 of 54 items passed
+    SIGNOFF PASS xwb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks were not run again on this layout apart from the floorplan and
+cell checks, which pass with the same figures, and the hand-off set, whose IR
+tables match those above.
