@@ -52,21 +52,39 @@ set key_width [ord::dbu_to_microns [[$key_ram getMaster] getWidth]]
 set key_height [ord::dbu_to_microns [[$key_ram getMaster] getHeight]]
 
 # outline
-# The width is the row of memories along the north edge with three pin channels. The height
-# gives the target utilization at the routed area: the synthesized cells with their scan flops,
-# grown by the clock tree and timing repair, and taps every 25 um in each row.
+# The outline is the frozen one. The width is the row of memories along the north edge with
+# three pin channels, which the memories' masters must still fill; the height is frozen. The
+# design fits when its synthesized cells with their scan flops, the memories and taps every
+# 25 um in each row take no more than the target utilization of the core before the clock tree
+# and timing repair add to it; the routed area of the frozen RTL took 53.0%.
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 set tap_distance 25.0
 set tap_width [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_master] getWidth]]
-set core_width [snap_up [expr {4 * $bank_width + $key_width + 3 * $pin_channel}] [expr {8 * $site_width}]]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set row_width [snap_up [expr {4 * $bank_width + $key_width + 3 * $pin_channel}] [expr {8 * $site_width}]]
+if {abs($row_width - $core_width) > 1e-6} {
+  fail_stage [format "the row of memories and pin channels is %.3f um wide, the frozen core %.3f um" \
+    $row_width $core_width]
+}
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6} {
+  fail_stage [format "the frozen core height %.3f um is not a whole number of rows" $core_height]
+}
+set core_area [expr {$core_width * $core_height}]
 set tap_share [expr {$tap_width / $tap_distance + 2 * $tap_width / $core_width}]
-set routed_area [expr {($cell_area + $scan_area) * $area_growth}]
-set core_area [expr {($routed_area + $sram_area) / ($target_utilization - $tap_share)}]
-set core_height [snap_up [expr {$core_area / $core_width}] [expr {8 * $row_height}]]
+set fit [expr {($cell_area + $scan_area + $sram_area) / $core_area + $tap_share}]
+set routed_estimate [expr {(($cell_area + $scan_area) * $area_growth + $sram_area) / $core_area + $tap_share}]
+puts [format "outline: cells %.1f um2, scan %.1f um2, memories %.1f um2, taps %.1f%% of the core" \
+  $cell_area $scan_area $sram_area [expr {100 * $tap_share}]]
+puts [format "outline: frozen core %.3f x %.3f um (%d rows), %.1f%% before the tree and repair, %.1f%% estimated routed" \
+  $core_width $core_height $rows [expr {100 * $fit}] [expr {100 * $routed_estimate}]]
+if {$fit > $target_utilization} {
+  fail_stage [format "the design takes %.1f%% of the frozen core before the tree and repair, above %.0f%%" \
+    [expr {100 * $fit}] [expr {100 * $target_utilization}]]
+}
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "outline: cells %.1f um2, scan %.1f um2, routed %.1f um2, memories %.1f um2" \
-  $cell_area $scan_area $routed_area $sram_area]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
@@ -81,7 +99,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 set core_left $die_margin
 set core_right [expr {$die_margin + $core_width}]
 set core_top [expr {$die_margin + $core_height}]
-set bank_bottom [expr {$core_top - $bank_height}]
+# place_macro moves a macro up onto the 0.048 um grid of M4 and M5, so each top edge is first
+# brought down onto that grid to keep the macro inside the core
+set macro_grid 0.048
+proc macro_bottom {height} {
+  expr {floor(($::core_top - $height) / $::macro_grid + 1e-9) * $::macro_grid}
+}
+set bank_bottom [macro_bottom $bank_height]
 set bank_left [list \
   $core_left \
   [expr {$core_left + $bank_width + $pin_channel}] \
@@ -92,7 +116,7 @@ foreach bank $banks left $bank_left orientation $bank_orientation {
   place_macro -macro_name [$bank getName] -location [list $left $bank_bottom] -orientation $orientation
 }
 set key_left [expr {floor(($core_right - $key_width) / $site_width) * $site_width}]
-place_macro -macro_name [$key_ram getName] -location [list $key_left [expr {$core_top - $key_height}]] -orientation R0
+place_macro -macro_name [$key_ram getName] -location [list $key_left [macro_bottom $key_height]] -orientation R0
 foreach inst [list {*}$banks $key_ram] {
   $inst setPlacementStatus FIRM
 }

@@ -7,6 +7,11 @@ set netlist $::env(NETLIST)
 set sdc_file $::env(SDC_FILE)
 
 # outline
+# The outline is frozen (specification, Outline at RTL freeze): 586 rows of the 148.176 um
+# core width, at 53% of the routed area of the frozen RTL. The floorplan takes these figures
+# and fails if the synthesized netlist with its scan flops, SRAMs and taps does not fit.
+set frozen_core_width 148.176
+set frozen_core_height 158.220
 set target_utilization 0.53
 set utilization_tolerance 0.04
 set die_margin 2.16
@@ -58,6 +63,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10
 
 # repair
 set hold_margin 5
+# last misses on the routed database, in ps
+set eco_setup_aim 12.0
+set eco_hold_aim 5.0
+set eco_rounds 12
+set eco_path_count 200
 set eco_setup_margin 5
 set hold_buffer_percent 10
 set hold_options {}
