@@ -32,8 +32,10 @@ if {$top eq "xwb_top"} {
 }
 
 # keep the clock nets of the top under their names, so that the constraints can find their drivers
+# and the clock muxes as the single cells of the RTL
 if {$top eq "xwb_top"} {
   set_dont_touch [get_nets {scan_phase[*] clk_group[*] clk_top[*] clk_middle clk_host}]
+  set_dont_touch [get_cells -hierarchical *clock_mux*u_cell]
 }
 
 set mode func
