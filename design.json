@@ -84,7 +84,10 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=core_reset_command",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=command_reset_edge",
+      "+test=scan_phase_reset",
+      "+test=rewrite_full"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,10 +5,13 @@ Design review
 The design was checked by working concrete cases through it step by step:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Rows R1
-to R13 were found before any design work, and rows S1 to S4 in a second
-reading of the ordering, reset and test rules. Every fix is part of the
-specification. Bench runs are named by their plusargs name (``+test=NAME``),
-and the project's own checks by their make target.
+to R13 were found before any design work, rows S1 to S4 in a second
+reading of the ordering, reset and test rules, and rows S5 to S8 in a review
+of the probe, the cancel frame, the four-phase key handshake and
+``scan_ph_reset`` against the RTL. Every fix that was made is part of the
+specification, and a row whose fix is not made says so. Bench runs are named
+by their plusargs name (``+test=NAME``), and the project's own checks by their
+make target.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,8 @@ and the project's own checks by their make target.
      - The slice drives a registered ``admit_ok`` that admits a header only
        into a pair the cipher will not read during the write and the round
        trip. The write still wins a conflict, as a guard after a replacement.
-     - ``single_channel``, the RTL assertion on blocked bank reads in every
-       run, the ordering model
+     - ``single_channel``, the RTL assertion
+       ``read_blocked_only_after_rewrite`` in every run, the ordering model
    * - R2
      - With four cipher stages a block leaves every 6 cycles (3.2 GB/s), and
        with round keys computed a cycle ahead a stage lacks the constant of
@@ -39,8 +42,11 @@ and the project's own checks by their make target.
        holds the constants of the rounds
        it prepares, sR + 1 to sR + R, and round 0's key is computed in the
        pre-whitening cycle.
-     - ``latency`` (test vector, 29-cycle cap), ``workload`` (random blocks
-       against the model)
+     - the RTL assertions ``first_word_latency`` and ``bypass_block_age`` in
+       every run (29-cycle cap from bank read to first word), the bench's
+       reference model checked against the LEA-128 test vector at the start
+       of every run and every frame checked against that model, ``workload``
+       (random blocks)
    * - R3
      - A header waits for its slice while a key command for its slot takes a
        bus cycle ahead of it, so the LBA is encrypted with a key that was not
@@ -178,3 +184,59 @@ and the project's own checks by their make target.
      - ``check-scan`` (phase counter released at a falling edge of
        ``scan_clk``, then shift, capture and shift out), the scan-capture
        phase check of ``both_resets``
+   * - S5
+     - A ``KEY_CMD`` write whose address phase is the last ``hclk`` cycle
+       before a core reset reaches the register block completes OKAY. In its
+       data phase the reset masks the write, so no request is raised and
+       ``CMD_LOST``, which looks at the masked write, stays clear. A
+       ``STATUS`` read right behind it shows ``CMD_BUSY`` and ``CORE_RESET``,
+       and ``CMD_BUSY`` then falls as if the command had been carried out.
+     - medium
+     - Made. The register block hands the data-phase write to the handshake
+       without the reset mask, since the request register already gives the
+       core reset priority, and the lost flag then sees it.
+     - ``command_reset_edge`` (core reset 0 to 11 ``hclk`` cycles ahead of
+       the write, and ``hresetn`` 0 to 7 cycles ahead of it). It failed with
+       the writes 3 and 4 cycles after ``rst_core_n`` falls before the fix,
+       and passes with it.
+   * - S6
+     - ``scan_ph_reset`` sampled high for one edge in mid-shift loads 00 from
+       whatever state the counter holds. From 01 it raises ``scan_ph2`` one
+       edge after ``scan_ph0``, which gives group 2 an extra edge and
+       ``scan_ph0`` a period of 2 ns. From 11 it raises ``scan_ph2`` and
+       ``scan_ph3`` on the same edge. From 10 and 00 it changes nothing. The
+       interface named only the second case.
+     - low
+     - None in the design, because the tester pulses the input once before
+       the first pattern. The interface, section Phases, now lists both ways
+       in which a load spoils the pattern in progress.
+     - ``scan_phase_reset`` (a one-edge load in each of the four states, the
+       phases it raises, and the restart after it)
+   * - S7
+     - The interface gave no time within which a cancel frame can follow the
+       frame it cancels, so a channel controller could not tell when a
+       complete frame is final and had to wait for the next word, which may
+       not come while the channel is idle.
+     - low
+     - The interface, section Marks, now states the bound that the RTL
+       gives. A cancel frame is the next word offered after the last word of
+       the frame it cancels, no later than the second cycle after that word
+       is taken.
+     - ``rewrite_full`` (release of a held last word swept over 14 cycles
+       around the probe, 9 cancel frames, the latest 2 cycles after the last
+       word)
+   * - S8
+     - The interface says that the rewrite point comes before the new copy's
+       last beat is handshaken. A short new copy can be taken whole at the
+       port while its header waits at the queue head and the probe travels
+       to the slice. A one-beat copy of a flowing frame, taken while word 301
+       was offered, stopped the frame after word 308, so a checker that
+       bounds the rewrite point by the two handshakes rejects a correct
+       outcome.
+     - low
+     - Not made. The interface is to bound the rewrite point from above by a
+       beat of the new copy that can only be taken after its header has left
+       the queue head, which a copy of five beats or fewer does not have.
+     - ``rewrite_full`` prints the word after which the one-beat copy stops
+       the frame. No run checks a corrected bound until the interface gives
+       one.

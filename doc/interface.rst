@@ -414,6 +414,10 @@ Marks
      - 0
      - first word after every core reset, ends any frame the reset cut
 
+A cancel frame is the next word offered after the last word of the frame it
+cancels, and it is offered no later than the second cycle after that word is
+taken.
+
 The reset word and a cancel frame for LBA 0 differ only in ``ch<k>_data``,
 which is 1 in the reset word and 0 in every cancel frame and abort word. A
 channel controller that is not reset with ``rst_core_n`` can therefore tell
@@ -793,7 +797,9 @@ so on, which is every 4 ns with the phases 1 ns apart. ``scan_ph_reset`` is
 timed as an input of ``scan_clk`` with 0.5 ns of external delay, which a tester
 meets by changing it at a falling edge of ``scan_clk``. It should be pulsed
 once after ``scan_mode`` is set and before the first pattern, because a load in
-the middle of a pattern can give two phases the same edge.
+the middle of a pattern spoils it. A load at the edge after a rising edge of
+``scan_ph0`` raises ``scan_ph2`` early and gives group 2 an extra edge, and a
+load one edge later raises ``scan_ph2`` and ``scan_ph3`` on the same edge.
 
 Scan enable
 -----------

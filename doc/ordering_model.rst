@@ -30,8 +30,20 @@ Cycle model
 ``pipeline.m`` describes one slice cycle by cycle, with one rule firing per clock. It contains the
 top's probe, dispatch, lockout and branch registers, the slot table with its order queue, the
 issue logic with its credit check, a cipher of two stages, an output FIFO of two blocks, the
-serializer with its abort and cancel words, and a channel whose ``ch_ready`` is chosen freely
-every cycle. Admission follows the rule of the specification with the sizes of the model.
+serializer with its word queue and its abort and cancel words, and a channel whose ``ch_ready`` is
+chosen freely every cycle. Admission follows the rule of the specification with the sizes of the
+model.
+
+The serializer holds the word on the port and one word behind it, as in the specification. A
+probe is applied in the cycle it is on the bus, which is the rewrite point of the model, and the
+stop is decided on the two words as they stand in that cycle. No word is loaded in that cycle. A
+live word of the stopped frame on the port stays until it is taken and no longer frees its slot,
+and it is followed by a cancel frame if it is the last word and by an abort word otherwise. A word
+of the stopped frame behind it is withdrawn. A word of the next frame behind a stopped word is
+taken back and loaded again after the mark, so the cancel frame comes right after the frame it
+cancels. When the port holds no live word of the stopped frame, an abort word follows only if a
+word of the frame has been on the port. Marks are loaded first, then a word taken back, then the
+output FIFO.
 
 .. list-table:: Sizes of the cycle model
    :header-rows: 1
@@ -143,11 +155,16 @@ them.
    and the cipher latency is 26. Without the wait, the generation count of the slot could wrap
    while blocks of an early run are still in the cipher, and those blocks would pass the
    generation check of a later run. The wait costs at most 27 cycles after a re-arm.
+#. Each word in the serializer's queue carries a live mark, cleared when its frame is stopped. The
+   choice between abort word and cancel frame is made from the live word on the port, which
+   belongs to the current run, so an old word of an earlier run of the same slot that still waits
+   on ``ch_data`` never decides it (decision 5).
 
 Results
 -------
 
-Runs used 4 threads, ``--deadlock-detection stuck``, and the C compiled with ``-O2 -mcx16``.
+Runs used ``--deadlock-detection stuck`` and the C compiled with ``-O2 -mcx16``, and those in the
+table used 3 threads.
 
 .. list-table::
    :header-rows: 1
@@ -166,25 +183,31 @@ Runs used 4 threads, ``--deadlock-detection stuck``, and the C compiled with ``-
      - no error
    * - pipeline.m
      - as committed
-     - 840,165
-     - 2,374,968
-     - 43 s
+     - 1,371,492
+     - 3,814,962
+     - 85 s
      - no error
    * - pipeline.m
      - ``BEAT_GAPS`` true, 3 writes
-     - 355,452
-     - 1,074,024
-     - 18 s
+     - 539,796
+     - 1,616,088
+     - 34 s
      - no error
 
 With gaps and four writes the cycle model ran 403 s, above the limit of five minutes, and is not
-part of ``make model``. The window was also checked at its edges. With ``ADMIT_MARGIN`` at 0 the
-model still passes, at -1 a bank read is blocked (35,960 states), and with ``ADMIT_LOCKOUT`` at 2,
-one cycle short of the round trip, a bank read is blocked as well (22,600 states). Every property
+part of ``make model``. That run, the window checks and the failing runs of the cycle model given
+below, apart from those of the word queue, are from the cycle model before it held the
+serializer's word queue, when the committed configuration ran 840,165 states in 43 s. The window
+was also checked at its edges. With ``ADMIT_MARGIN`` at 0 the model still passes, at -1 a bank
+read is blocked (35,960 states), and with ``ADMIT_LOCKOUT`` at 2, one cycle short of the round
+trip, a bank read is blocked as well (22,600 states). Every property
 was seen to fail once on a broken rule. The message model fails on ownership when held slots are
 released instead of freed (659 states), on data when the cancel frame is left out (1,603 states),
 and on progress when words stop being offered at the end of the run. The cycle model with the tag
-check of the cipher output removed fails on the checks of the channel controller. With four
+check of the cipher output removed fails on the checks of the channel controller. With the word
+queue, the cycle model fails when the next frame's word behind a stopped last word is kept instead
+of taken back (the next mark finds the cancel frame still waiting, 297,423 states with one
+thread), and when a word is loaded at the rewrite point (``STOP_SEES_OLD_PORT``). With several
 threads the first error found, and the number of states before it, vary from run to run, so the
 counts given for failing runs are those of one run.
 
@@ -214,8 +237,8 @@ X and Y two LBA addresses of one channel, and each one is a testbench case.
      - second control word before the first was sent
      - 2,576
    * - ``STOP_SEES_OLD_PORT`` (cycle)
-     - last word frees a held slot
-     - 31,484
+     - frame cut without an abort word
+     - 23,362
    * - gap exemption removed, ``BEAT_GAPS`` true (cycle)
      - bank read blocked by a write
      - 24,712
@@ -256,10 +279,12 @@ Stop in the cycle of a port load
    The probe of X arrives in the cycle in which ``ch_ready`` takes the second to last word of X's
    frame and the serializer loads the last word. A stop decision made from the registered state
    plans an abort word and leaves the free mark, so the last word is offered, taken, frees the
-   held slot and is followed by an abort word outside any frame. Fixed by decision 6. Test: word
-   1022 of X held and released at delays that move the probe across the load of the last word,
-   expecting X whole, X whole with one cancel frame, or X ended by an abort word after word 1022,
-   in that order as the release comes later.
+   held slot and is followed by an abort word outside any frame. Fixed by decision 6. In the cycle
+   model with its word queue the switch loads a word at the rewrite point, which escapes the stop
+   and is offered after it, and the channel controller finds the frame cut without an abort word.
+   Test: word 1022 of X held and released at delays that move the probe across the load of the
+   last word, expecting X whole, X whole with one cancel frame, or X ended by an abort word after
+   word 1022, in that order as the release comes later.
 
 Bank conflict after ingress gaps
    Z is ACTIVE in pair 0 and Y waits READY in pair 1 as next in line. X is admitted into pair 1
@@ -284,7 +309,8 @@ The models leave out the following, so the testbench must cover them:
 
 * resets and the abort word after reset,
 * data values, keys, tweaks and the key RAM (the message model has key writes only as messages),
-* more than one word per block, the real bank addresses, and the cipher stages beyond two,
+* more than one word per block, the real bank addresses, and the cipher stages beyond two, so a
+  word taken back by the serializer is a whole block and not a word of the held block,
 * drops for an invalid key slot, which never reach the slice,
 * beat gaps in the committed cycle model (they are covered by the separate run with three
   writes), and sequences longer than four writes,

@@ -176,7 +176,7 @@ module xwb_ahb_regs (
     end
   end
 
-  assign command_write = commit_command & ~core_reset;
+  assign command_write = commit_command;
   assign command_clear = command[6];
   assign command_slot = command[5:0];
 

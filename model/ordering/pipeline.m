@@ -39,7 +39,6 @@ type
     generation: generation_t;
     next_block: 0..BLOCKS;
     offered: boolean;
-    last_offered: boolean;
     forced: boolean;
     gapped: boolean;
   end;
@@ -75,6 +74,7 @@ type
     block: block_t;
     rearmed: boolean;
     frees: boolean;
+    live: boolean;
   end;
 
 var
@@ -100,6 +100,8 @@ var
   fifo: array [0..FIFO_BLOCKS-1] of tag_t;
   fifo_count: 0..FIFO_BLOCKS;
   port: word_t;
+  behind: word_t;
+  rewound: word_t;
   control: word_t;
   admit_register: boolean;
 
@@ -140,7 +142,6 @@ begin
   undefine slot.generation;
   slot.next_block := 0;
   slot.offered := false;
-  slot.last_offered := false;
   slot.forced := false;
   slot.gapped := false;
 end;
@@ -258,6 +259,11 @@ begin
 end;
 
 -- channel controller
+function cancel_pending(c: copy_t): boolean;
+begin
+  return (control.valid & control.kind = CANCEL & control.copy = c)
+         | (behind.valid & behind.kind = CANCEL & behind.copy = c);
+end;
 
 procedure channel_takes(w: word_t);
 begin
@@ -292,7 +298,7 @@ begin
     open_block := open_block + 1;
     if w.block = BLOCKS-1 then
       assert w.copy > delivered[w.address] "older copy delivered after a newer one";
-      assert w.copy >= newest[w.address] | (control.valid & control.kind = CANCEL & control.copy = w.copy)
+      assert w.copy >= newest[w.address] | cancel_pending(w.copy)
              "stale copy delivered without a cancel frame";
       undo_delivered := delivered[w.address];
       undo_address := w.address;
@@ -331,6 +337,7 @@ begin
   undefine w.block;
   undefine w.rearmed;
   undefine w.frees;
+  undefine w.live;
 end;
 
 procedure make_control(var w: word_t; kind: word_kind_t; s: slot_t);
@@ -343,29 +350,84 @@ begin
   w.block := 0;
   w.rearmed := false;
   w.frees := false;
+  w.live := false;
 end;
+
+-- serializer word queue
+
+procedure show(var w: word_t);
+begin
+  if w.valid & w.kind = DATA & w.live then
+    slots[w.slot].offered := true;
+  endif;
+end;
+
+procedure stop_words(s: slot_t);
+begin
+  assert !control.valid "second mark before the first was loaded";
+  if port.valid & port.kind = DATA & port.live & port.slot = s then
+    if port.block = BLOCKS-1 then
+      make_control(control, CANCEL, s);
+    else
+      make_control(control, ABORT, s);
+    endif;
+    port.live := false;
+    port.frees := false;
+    if behind.valid then
+      if behind.kind = DATA & behind.slot != s then
+        assert !rewound.valid "second word taken back";
+        rewound := behind;
+      endif;
+      clear_word(behind);
+    endif;
+  else
+    if behind.valid & behind.kind = DATA & behind.slot = s then
+      clear_word(behind);
+    endif;
+    if slots[s].offered then
+      make_control(control, ABORT, s);
+    endif;
+  endif;
+  if rewound.valid & rewound.slot = s then
+    clear_word(rewound);
+  endif;
+end;
+
 
 ruleset ready: boolean; choice: 0..3 do
   rule "clock"
     top_choice_ok(choice)
   ==>
   var handshake: boolean;
-  var loaded: boolean;
+  var probing: boolean;
+  var room: boolean;
   var issued: boolean;
   var blocked: boolean;
   var out: stage_t;
-  var old_port: word_t;
   var a: 0..SLOTS;
   var n: 0..SLOTS;
   var write_pair: 0..2;
   var chosen: slot_t;
   var next_bus: bus_t;
   var admit_next: boolean;
+  var source: word_t;
   begin
     admit_next := admit_ok();
-    old_port := port;
+
+    -- stop at the rewrite point, on the words of this cycle
+    probing := bus.valid & bus.kind = BUS_PROBE;
+    if probing then
+      for s: slot_t do
+        if live(s) then
+          if slots[s].address = bus.address & (slots[s].state = ACTIVE | slots[s].state = DRAINING) then
+            stop_words(s);
+          endif;
+        endif;
+      endfor;
+    endif;
 
     -- channel handshake
+    room := !behind.valid;
     handshake := port.valid & ready;
     if handshake then
       channel_takes(port);
@@ -374,31 +436,41 @@ ruleset ready: boolean; choice: 0..3 do
         order_remove(port.slot);
         clear_slot(slots[port.slot]);
       endif;
+      port := behind;
+      clear_word(behind);
+      show(port);
     endif;
 
-    -- serializer and output FIFO
-    loaded := false;
-    if !port.valid | handshake then
+    -- serializer load, none at the rewrite point
+    if room & (!probing | STOP_SEES_OLD_PORT) then
+      clear_word(source);
       if control.valid then
-        port := control;
+        source := control;
         clear_word(control);
+      elsif rewound.valid then
+        source := rewound;
+        clear_word(rewound);
       elsif fifo_count > 0 then
-        port.valid := true;
-        port.kind := DATA;
-        port.address := fifo[0].address;
-        port.copy := fifo[0].copy;
-        port.slot := fifo[0].slot;
-        port.block := fifo[0].block;
-        port.rearmed := slots[fifo[0].slot].rearmed;
-        port.frees := fifo[0].block = BLOCKS-1;
-        slots[fifo[0].slot].offered := true;
-        slots[fifo[0].slot].last_offered := fifo[0].block = BLOCKS-1;
+        source.valid := true;
+        source.kind := DATA;
+        source.address := fifo[0].address;
+        source.copy := fifo[0].copy;
+        source.slot := fifo[0].slot;
+        source.block := fifo[0].block;
+        source.rearmed := slots[fifo[0].slot].rearmed;
+        source.frees := fifo[0].block = BLOCKS-1;
+        source.live := true;
         for i: 0..FIFO_BLOCKS-2 do fifo[i] := fifo[i+1]; endfor;
         undefine fifo[FIFO_BLOCKS-1];
         fifo_count := fifo_count - 1;
-        loaded := true;
-      else
-        clear_word(port);
+      endif;
+      if source.valid then
+        if port.valid then
+          behind := source;
+        else
+          port := source;
+          show(port);
+        endif;
       endif;
     endif;
 
@@ -482,7 +554,6 @@ ruleset ready: boolean; choice: 0..3 do
           slots[n].generation := 1 - slots[n].generation;
           slots[n].next_block := 0;
           slots[n].offered := false;
-          slots[n].last_offered := false;
           phase := 0;
         endif;
       endif;
@@ -497,18 +568,6 @@ ruleset ready: boolean; choice: 0..3 do
             disturbed := true;
             slots[s].held := true;
             if slots[s].state = ACTIVE | slots[s].state = DRAINING then
-              if STOP_SEES_OLD_PORT ? slots[s].last_offered & !loaded : slots[s].last_offered & port.valid & port.slot = s & port.kind = DATA then
-                make_control(control, CANCEL, s);
-              elsif slots[s].offered then
-                make_control(control, ABORT, s);
-              endif;
-              if port.valid & port.kind = DATA & port.slot = s then
-                if STOP_SEES_OLD_PORT then
-                  if !loaded then port.frees := false; endif;
-                else
-                  port.frees := false;
-                endif;
-              endif;
               for i := FIFO_BLOCKS-1 to 0 by -1 do
                 if i < fifo_count then
                   if fifo[i].slot = s then
@@ -617,7 +676,7 @@ end;
 function finished(): boolean;
 begin
   return writes = WRITES & top_state = TOP_IDLE & !bus.valid & !receiving_valid
-         & fifo_count = 0 & !port.valid & !control.valid
+         & fifo_count = 0 & !port.valid & !behind.valid & !rewound.valid & !control.valid
          & (forall i: 0..CIPHER_STAGES-1 do !cipher[i].valid endforall)
          & (forall s: slot_t do slots[s].state = FREE endforall);
 end;
@@ -651,6 +710,8 @@ begin
   undefine fifo;
   fifo_count := 0;
   clear_word(port);
+  clear_word(behind);
+  clear_word(rewound);
   clear_word(control);
   admit_register := false;
   undefine open_copy;
