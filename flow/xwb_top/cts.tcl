@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set muxes {}
 foreach name $clock_mux_nets {
   set driver [net_driver [$block findNet $name]]
-  if {$driver eq "NULL" || ![string match OA222* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![string match $clock_mux_master [[[$driver getInst] getMaster] getName]]} {
     fail_stage "clock net $name is not driven by a clock mux"
   }
   lappend muxes [$driver getInst]
@@ -25,10 +25,10 @@ detailed_placement
 # top muxes to the slices and the top's registers, and the bus clock's from the west edge. The
 # slices' models give the delay of their own trees, which the tree takes in, so the slices'
 # registers and the top's meet.
-set stand_ins [stand_in_for_muxes $muxes {B2 C2} Y $mux_stand_in]
+set stand_ins [stand_in_for_muxes $muxes $mux_clock_pins Y $mux_stand_in]
 detailed_placement
 clock_tree_synthesis -max_skew $clock_skew -max_sink_slew $clock_slew -buf_list $clock_buffers
-restore_muxes $stand_ins {B2 C2} Y
+restore_muxes $stand_ins $mux_clock_pins Y
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -71,15 +71,7 @@ estimate_parasitics -placement
 # that sum is the same at every mux, so that each phase reaches its registers as evenly as the
 # core clock and the phases stay their period apart. Phase g rises g scan clock periods after
 # phase 0.
-# Each mux takes its phase on two pins, and the tree builder may feed them from two leaves. The
-# mux output then rises with the later and falls with the earlier, which opens a gap of
-# 100 ps and more between early and late arrival, so both pins take the net of the later.
 set scan_period 1000.0
-foreach mux $muxes {
-  set pins [lmap pin_name $mux_phase_pins { $mux findITerm $pin_name }]
-  share_clock_net $pins
-}
-estimate_parasitics -placement
 
 set core_pins {}
 foreach name {clk_top[0] clk_top[1] clk_top[2] clk_top[3] clk_middle} {
@@ -92,16 +84,16 @@ foreach mux $muxes name $clock_mux_nets {
   regexp {^clk_group\[([0-3])\]$} $name -> phase
   set registers [register_clock_pins [$block findNet $name]]
   set tree [expr {[llength $registers] > 0 ? [mean_pin_arrival $registers] : $core_mean}]
-  set phase_arrival [expr {[pin_arrival [$mux findITerm A2]] - $phase * $scan_period}]
-  dict set reach $name [expr {$phase_arrival - [pin_arrival [$mux findITerm B2]] + $tree}]
+  set phase_arrival [expr {[pin_arrival [$mux findITerm $mux_phase_pin]] - $phase * $scan_period}]
+  dict set reach $name [expr {$phase_arrival - [pin_arrival [$mux findITerm $mux_clock_pins]] + $tree}]
 }
 set latest [tcl::mathfunc::max {*}[dict values $reach]]
 foreach mux $muxes name $clock_mux_nets {
   set lag [expr {$latest - [dict get $reach $name]}]
   set count 0
   if {$lag > 5.0} {
-    set phase_pins [lmap pin_name $mux_phase_pins { $mux findITerm $pin_name }]
-    set aim [expr {[pin_arrival [$mux findITerm A2]] + $lag}]
+    set phase_pins [list [$mux findITerm $mux_phase_pin]]
+    set aim [expr {[pin_arrival [$mux findITerm $mux_phase_pin]] + $lag}]
     set count [delay_clock_pins $phase_pins $aim $clock_delay_buffer \
       "phase_delay_[string map {[ _ ] {}} $name]"]
   }
@@ -129,7 +121,7 @@ estimate_parasitics -placement
 for {set group 0} {$group < 4} {incr group} {
   set mux [net_driver [$block findNet "clk_group\[$group\]"]]
   set mux [$mux getInst]
-  set aim [expr {$core_mean - [pin_arrival [$mux findITerm B2]] + [pin_arrival [$mux findITerm A2]]}]
+  set aim [expr {$core_mean - [pin_arrival [$mux findITerm $mux_clock_pins]] + [pin_arrival [$mux findITerm $mux_phase_pin]]}]
   set pins [register_clock_pins [$block findNet "scan_phase\[$group\]"]]
   set count [delay_clock_pins $pins $aim $clock_delay_buffer scan_enable_clock_$group]
   puts [format "clock: %d scan enable registers of phase %d at %.1f ps behind %d buffers, aim %.1f ps" \
