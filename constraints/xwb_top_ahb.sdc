@@ -1,10 +1,17 @@
 set outside [at_mean_arrival $ahb_clock]
 set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
-set_input_delay {*}$outside -max 550 $ahb_inputs
-set_input_delay {*}$outside -min 0 $ahb_inputs
 set ahb_outputs [get_ports {hrdata* hreadyout hresp irq}]
-set_output_delay {*}$outside -max 500 $ahb_outputs
-set_output_delay {*}$outside -min 0 $ahb_outputs
+if {$mode eq "func"} {
+  set_input_delay {*}$outside -max 550 $ahb_inputs
+  set_input_delay {*}$outside -min 0 $ahb_inputs
+  set_output_delay {*}$outside -max 500 $ahb_outputs
+  set_output_delay {*}$outside -min 0 $ahb_outputs
+} else {
+  set_input_delay {*}$outside -max $tester_offset $ahb_inputs
+  set_input_delay {*}$outside -min $tester_offset $ahb_inputs
+  set_output_delay {*}$outside -max $tester_offset $ahb_outputs
+  set_output_delay {*}$outside -min $tester_offset $ahb_outputs
+}
 
 if {$mode eq "func"} {
   # hclk is asynchronous to clk_core. Every path between them enters a synchronizer or a

@@ -14,16 +14,6 @@ for {set group 0} {$group < 4} {incr group} {
 }
 set_clock_uncertainty -setup 120 [get_clocks {scan_clk scan_ph*}]
 
-if {$mode eq "func"} {
-  # the synthesized clock muxes keep a consensus term that case analysis on scan_mode can't
-  # close, so the phases are stopped at the mux outputs and clock only the scan logic here
-  set mux_nets {clk_middle clk_host}
-  for {set group 0} {$group < 4} {incr group} {
-    lappend mux_nets "clk_group\[$group\]" "clk_top\[$group\]"
-  }
-  set mux_outputs [get_pins -of_objects [get_nets $mux_nets] -filter "direction == output"]
-  set_sense -type clock -stop_propagation -clocks [get_clocks {scan_clk scan_ph*}] $mux_outputs
-}
 set_clock_uncertainty -hold 10 [all_clocks]
 
 if {$mode eq "func"} {
@@ -35,6 +25,11 @@ if {$mode eq "func"} {
   set ahb_clock scan_ph0
   set group_clock {scan_ph0 scan_ph1 scan_ph2 scan_ph3}
 }
+
+# In the scan modes the tester changes each functional input, and strobes each functional
+# output, once in its 4 ns cycle, 2 ns after the phase that captures or launches the port
+# reaches the registers. The outputs then have 2 ns to settle and 2 ns to hold.
+set tester_offset 2000
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -578,6 +578,12 @@ takes ``u_hclk_mux``, which passes ``hclk`` or ``scan_ph0``. Top flops that are
 not above a group take a mux of their own that selects ``scan_ph0`` in scan
 mode. In scan mode the whole top belongs to group 0.
 
+Each clock mux is one library cell (AO22x2) behind the wrapper
+``xwb_clock_mux``, with the functional clock on B1, the phase on A1,
+``scan_mode`` on A2 and its inverse on B2. Case analysis on ``scan_mode``
+then blocks exactly one input in each mode, so no phase reaches a functional
+register as data and no constraint has to stop a clock at the mux.
+
 ``clk_core`` is one balanced tree from its pin at the north middle through all
 group muxes, because every port register must lie near the clock's mean
 arrival. The skew target is 100 ps within each core-clock or shift group.
@@ -613,6 +619,25 @@ mux until every phase arrives at its registers as late as the latest, so a
 phase group is as even as the core clock and the group offsets stay at 1 ns. The scan protocol, with the two
 retiming stages, is given in the interface, section Test, and in the
 integration notes, section Scan protocol.
+
+Tester timing in the scan modes
+-------------------------------
+
+The tester runs a 4 ns cycle, one period of each phase. In shift mode it holds
+every functional input at a constant value and reads no functional output.
+In capture mode it changes each functional input (ingress, channel ready and
+AHB inputs) once per cycle, 2 ns after the phase that captures the port
+reaches the block's registers, and strobes each functional output 2 ns after
+the phase that launches it reaches them. The ingress and AHB ports belong to
+``scan_ph0`` and channel ``c``'s ports to the phase of group ``c / 2``. The
+integration notes give each phase's latency from ``scan_clk`` per corner.
+
+Both scan modes are constrained with the capture mode's timing, which the
+constant inputs of shift mode also meet: every functional input has an input
+delay of 2 ns for setup and hold against its phase, and every functional
+output an output delay of 2 ns for both. The functional budgets of
+``clk_core`` and ``hclk`` do not apply in these modes, since the tester, not
+a neighbouring block, drives and reads the ports.
 
 Resets
 ------
@@ -866,7 +891,7 @@ is checked against the test vector above. The ordering models described in
 Ordering models were checked before the slot RTL, and each of their
 counterexamples is a testbench case. The self-checking top-level testbench
 ``xwb_tb`` is written from this specification and the interface. It has
-twelve runs, each chosen by its plusargs name (``+test=NAME``):
+fifteen runs, each chosen by its plusargs name (``+test=NAME``):
 
 .. list-table::
    :header-rows: 1
@@ -914,9 +939,20 @@ twelve runs, each chosen by its plusargs name (``+test=NAME``):
        them, then a capture in scan mode in which each group's channel ports
        and ``s_axis_tready`` may change only at rising edges of their own
        phase
+   * - ``command_reset_edge``
+     - a ``KEY_CMD`` write in each ``hclk`` cycle around the start of a core
+       reset, where a write that is taken must set ``CMD_LOST``, and around
+       the start of ``hresetn``, where it is carried out once or not at all
+   * - ``scan_phase_reset``
+     - a one-edge ``scan_ph_reset`` in mid-shift in each state of the phase
+       counter, the phases it raises and the restart after it
+   * - ``rewrite_full``
+     - probes that meet a frame near its end and its re-send while all four
+       slots are live, the time from a last word to its cancel frame, and a
+       one-beat copy of a flowing frame
 
-``make bench`` runs all twelve, and a run passes only when its last line is
-``BENCH PASS``. The sign-off command runs the same twelve runs, measures the
+``make bench`` runs all fifteen, and a run passes only when its last line is
+``BENCH PASS``. The sign-off command runs the same fifteen runs, measures the
 line and branch coverage of the RTL over all of them, and draws mutants of
 the RTL that the runs must catch.
 

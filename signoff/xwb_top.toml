@@ -38,24 +38,24 @@ uncertainty_ns = [0.010, 0.120]
 [[timing.port]]
 name = ["s_axis_tvalid", "s_axis_tdata*", "s_axis_tlast", "s_axis_tdest*", "s_axis_tuser*", "s_axis_tready"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["ch*_valid", "ch*_data*", "ch*_first", "ch*_last", "ch*_abort", "ch*_lba*", "ch*_ready"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.335]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp", "irq"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.5]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
