@@ -6,8 +6,8 @@ TOP_NETLIST ?= $(BUILD)/synth/xwb_top/synth.v
 TOP_SDC ?= constraints/xwb_top_func.sdc
 
 # the stage that the final database of each level is finished from
-SLICE_FINISH_FROM ?= 5_route
-TOP_FINISH_FROM ?= 7_eco
+SLICE_FINISH_FROM ?= 6_fix
+TOP_FINISH_FROM ?= 7_fix
 
 # the slice's views for the top come from its final database; 2_place gives early ones
 SLICE_VIEW_STAGE ?= final
@@ -83,6 +83,9 @@ $(SLICE_LAYOUT)/5_route.odb: flow/xwb_slice/route.tcl $(SLICE_LAYOUT)/4_groute.o
 
 $(SLICE_LAYOUT)/6_eco.odb: flow/xwb_slice/eco.tcl $(SLICE_LAYOUT)/5_route.odb $(SLICE_SETUP)
 	$(call run_layout,$<,$(@D)/6_eco.log)
+
+$(SLICE_LAYOUT)/6_fix.odb: flow/xwb_slice/fix.tcl $(SLICE_LAYOUT)/5_route.odb $(SLICE_SETUP)
+	$(call run_layout,$<,$(@D)/6_fix.log)
 
 # final database, DEF, netlist and abstract
 $(SLICE_LAYOUT)/final.odb: export FINISH_FROM = $(SLICE_FINISH_FROM)
@@ -179,8 +182,8 @@ $(TOP_LAYOUT)/5_route.odb: flow/xwb_top/route.tcl $(TOP_LAYOUT)/4_groute.odb $(T
 $(TOP_LAYOUT)/6_eco.odb: flow/xwb_top/eco.tcl $(TOP_LAYOUT)/5_route.odb $(TOP_SETUP)
 	$(call run_layout,$<,$(@D)/6_eco.log)
 
-$(TOP_LAYOUT)/7_eco.odb: flow/xwb_top/fix.tcl $(TOP_LAYOUT)/6_eco.odb $(TOP_SETUP)
-	$(call run_layout,$<,$(@D)/7_eco.log)
+$(TOP_LAYOUT)/7_fix.odb: flow/xwb_top/fix.tcl $(TOP_LAYOUT)/6_eco.odb $(TOP_SETUP)
+	$(call run_layout,$<,$(@D)/7_fix.log)
 
 $(TOP_LAYOUT)/final.odb: export FINISH_FROM = $(TOP_FINISH_FROM)
 $(TOP_LAYOUT)/final.odb: flow/xwb_top/finish.tcl $(TOP_LAYOUT)/$(TOP_FINISH_FROM).odb $(TOP_SETUP)

@@ -32,8 +32,8 @@ step synth make synth THREADS="$threads"
 step route make route views gds THREADS="$threads"
 
 # sign-off, one level at a time: the top's run reads the slice's verdict
-step signoff-slice signoff run signoff/xwb_slice.toml -j "$threads"
-step signoff-top signoff run signoff/xwb_top.toml -j "$threads"
+step signoff-slice signoff run signoff/xwb_slice.toml -j "$threads" --record
+step signoff-top signoff run signoff/xwb_top.toml -j "$threads" --record
 
 # own checks
 step floorplan make check-floorplan FLOORPLAN_STAGE=final

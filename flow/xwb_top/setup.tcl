@@ -58,10 +58,11 @@ set scan_enable_sources {u_slice0/scan_en}
 set place_density 0.50
 
 # clock tree, in ps
-# Each mux passes clk_core on B2 and C2 (the synthesized mux keeps its consensus term), hclk
-# likewise for the bus clock, and its scan phase on A2 and C1.
+# Each mux is one AO22 cell that passes clk_core (hclk for the bus) on B1 and its scan phase on A1.
 set clock_mux_nets {clk_group[0] clk_group[1] clk_group[2] clk_group[3] clk_top[0] clk_top[1] clk_top[2] clk_top[3] clk_middle clk_host}
-set mux_phase_pins {A2 C1}
+set clock_mux_master AO22x2_ASAP7_75t_R
+set mux_clock_pins B1
+set mux_phase_pin A1
 set mux_stand_in BUFx2_ASAP7_75t_R
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set phase_registers u_scan_phase.*
@@ -83,6 +84,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10
 set test_modes {shift capture}
 set test_mode_stages {groute eco}
 set hold_margin 5
+# last misses on the routed database, in ps
+set eco_setup_aim 12.0
+set eco_hold_aim 5.0
+set eco_rounds 12
+set eco_path_count 200
 set eco_setup_margin 10
 
 # The port budgets count from the mean arrival, and the early and late derates on the long tree
