@@ -49,7 +49,10 @@ slice is a hardened partition, laid out once and placed eight times.
 
 The synthesis figures are those of the first synthesis of the RTL at commit
 ``548cebc``, with eight cipher stages, and count the top's own cells without
-the slices. The ports and every rule that can be seen at them are given in the
+the slices. The sign-off limits on cell counts (54,000 per slice and 26,000
+for the top) are twice these estimates. They bound the growth of synthesis,
+and the estimates themselves are compared with the placed counts in the
+README. The ports and every rule that can be seen at them are given in the
 Buckthorn-XWB interface.
 
 Data flow
@@ -995,12 +998,19 @@ The project's own checks are make targets:
      - the SLVT share of the standard cells (25% at most) and the area of
        hold-repair buffers (under 10% of the cell area) at each level
 
-``check-floorplan``, ``check-scan``, ``check-reset-x`` and ``check-cells``
-each have a companion target ending in ``-bad`` that runs the check on broken
-inputs, which it must fail. Flat timing across the hierarchy, skew and group
-offsets, and IR drop per mode at 1.25 times power with both levels summed
-have no check of the project's own yet. The sign-off command checks the rest
-at each level. The findings of the design review and the run or check that
+   * - ``flat-timing``
+     - setup and hold of both levels read flat, with the slices' netlists and
+       parasitics, in every mode at the slow and fast corners
+   * - ``clock-skew``
+     - skew within each core-clock and shift group over both levels, and the
+       offsets between the phase groups, from the flat arrivals
+   * - ``ir-drop``
+     - static IR drop per level, mode and rail at 1.25 times power, summed
+       over the levels
+
+Every target from ``check-floorplan`` on has a companion ending in ``-bad``
+that runs the check on broken inputs, which it must fail. The sign-off command checks the rest at
+each level. The findings of the design review and the run or check that
 covers each one are listed in Design review.
 
 Documents
