@@ -86,7 +86,6 @@
       "+test=core_reset_command",
       "+test=both_resets",
       "+test=command_reset_edge",
-      "+test=scan_phase_reset",
       "+test=rewrite_full"
     ]
   },

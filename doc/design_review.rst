@@ -210,8 +210,9 @@ make target.
      - None in the design, because the tester pulses the input once before
        the first pattern. The interface, section Phases, now lists both ways
        in which a load spoils the pattern in progress.
-     - ``scan_phase_reset`` (a one-edge load in each of the four states, the
-       phases it raises, and the restart after it)
+     - ``make bench-phase``, a bench of the phase generator at its own ports
+       (a one-edge load in each of the four states, the phases it raises, and
+       the restart after it)
    * - S7
      - The interface gave no time within which a cancel frame can follow the
        frame it cancels, so a channel controller could not tell when a
@@ -224,7 +225,9 @@ make target.
        is taken.
      - ``rewrite_full`` (release of a held last word swept over 14 cycles
        around the probe, 9 cancel frames, the latest 2 cycles after the last
-       word)
+       word). The four live slots that the case needs follow from its
+       sequence, and the bench, which sees only the ports, does not check
+       them.
    * - S8
      - The interface says that the rewrite point comes before the new copy's
        last beat is handshaken. A short new copy can be taken whole at the

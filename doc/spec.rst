@@ -894,7 +894,7 @@ is checked against the test vector above. The ordering models described in
 Ordering models were checked before the slot RTL, and each of their
 counterexamples is a testbench case. The self-checking top-level testbench
 ``xwb_tb`` is written from this specification and the interface. It has
-fifteen runs, each chosen by its plusargs name (``+test=NAME``):
+fourteen runs, each chosen by its plusargs name (``+test=NAME``):
 
 .. list-table::
    :header-rows: 1
@@ -946,18 +946,17 @@ fifteen runs, each chosen by its plusargs name (``+test=NAME``):
      - a ``KEY_CMD`` write in each ``hclk`` cycle around the start of a core
        reset, where a write that is taken must set ``CMD_LOST``, and around
        the start of ``hresetn``, where it is carried out once or not at all
-   * - ``scan_phase_reset``
-     - a one-edge ``scan_ph_reset`` in mid-shift in each state of the phase
-       counter, the phases it raises and the restart after it
    * - ``rewrite_full``
      - probes that meet a frame near its end and its re-send while all four
        slots are live, the time from a last word to its cancel frame, and a
        one-beat copy of a flowing frame
 
-``make bench`` runs all fifteen, and a run passes only when its last line is
-``BENCH PASS``. The sign-off command runs the same fifteen runs, measures the
+``make bench`` runs all fourteen, and a run passes only when its last line is
+``BENCH PASS``. The sign-off command runs the same fourteen runs, measures the
 line and branch coverage of the RTL over all of them, and draws mutants of
-the RTL that the runs must catch.
+the RTL that the runs must catch. A bench of the phase generator alone
+(``make bench-phase``) loads ``scan_ph_reset`` for one edge in each state of
+the counter and checks the phases it raises and the restart after it.
 
 The RTL asserts the rules that the runs cannot see at the ports. In the
 slice these are the slot table's checks on headers and starts (a FREE slot

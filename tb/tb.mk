@@ -1,12 +1,23 @@
 TB_BUILD := $(BUILD)/tb
-TB_RUNS := workload single_channel latency rewrite rewrite_last keys malformed backpressure core_reset ahb_reset core_reset_command both_resets command_reset_edge scan_phase_reset rewrite_full
+TB_RUNS := workload single_channel latency rewrite rewrite_last keys malformed backpressure core_reset ahb_reset core_reset_command both_resets command_reset_edge rewrite_full
 TB_PERIOD_NS ?= 0.8333
 TB_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v)
 TB_RTL := rtl/xwb_pkg.sv $(filter-out rtl/xwb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES := $(TB_RTL) $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) tb/xwb_tb_pkg.sv tb/xwb_tb.sv
 TB_VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xwb_tb
 
-.PHONY: bench bench-build bench-four-state
+.PHONY: bench bench-build bench-four-state bench-phase
+
+# the phase generator alone, at its own ports
+TB_PHASE_BUILD := $(TB_BUILD)/phase
+bench-phase:
+	mkdir -p $(TB_PHASE_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module xwb_scan_phase_tb \
+	  --Mdir $(TB_PHASE_BUILD)/obj_dir rtl/xwb_scan_phase.sv tb/phase/xwb_scan_phase_tb.sv > $(TB_PHASE_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(TB_PHASE_BUILD)/build.log; exit 1; }
+	$(TB_PHASE_BUILD)/obj_dir/Vxwb_scan_phase_tb > $(TB_PHASE_BUILD)/run.log 2>&1; \
+	  grep '^ERROR' $(TB_PHASE_BUILD)/run.log | head -5; grep -v '^- ' $(TB_PHASE_BUILD)/run.log | tail -1 | grep -q '^BENCH PASS$$' \
+	  && echo "bench-phase: BENCH PASS" || { echo "bench-phase: BENCH FAIL"; exit 1; }
 
 bench-build: $(TB_BUILD)/obj_dir/Vxwb_tb
 
