@@ -2,3 +2,6 @@ PNR_RUN := laypnr -exit
 
 # one layout stage: $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR_RUN) $(1) > $(2) 2>&1 || (tail -40 $(2); false)
+
+# timer settings of the sessions that write timing views for other tools
+PNR_VIEW_HOOK := tools/views.tcl
