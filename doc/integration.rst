@@ -241,9 +241,121 @@ committed. The layout of each level lands in ``build/pnr/<level>/``, with
 ``make route`` builds both levels, the slice first, and ``make gds`` merges
 the kit's cell layouts into each level from its final DEF. The kit has no
 layout of the SRAMs, so they stay empty cells in the GDS. ``make views``
-writes the slice's views from its final layout by default. No target yet
-writes a timing view or an abstract of the top, parasitics (SPEF), or the IR
-results of each mode.
+writes the slice's views from its final layout by default.
+
+Hand-off set
+------------
+
+``make handoff`` collects the hand-off set of one run into ``build/handoff/``.
+It reads the layouts in ``build/pnr/`` and writes nothing there. Another run
+is named with ``PNR_BUILD=<folder>``, which holds ``xwb_slice/`` and
+``xwb_top/``. The views are written in ``build/handoff_work/`` and made again
+only when a file they come from changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``xwb_top.gds``
+     - the top with the eight slices merged in
+   * - ``xwb_top.v``, ``xwb_slice.v``
+     - final netlists, without physical-only cells
+   * - ``xwb_top.lvs.v``, ``xwb_slice.lvs.v``
+     - final netlists with taps, fill and supply connections, for LVS
+   * - ``<level>.nominal.spef``
+     - parasitics of the kit's single RC corner, which serves SS, TT and FF
+   * - ``<level>.lef``
+     - abstract with the outline, the pins and their layers
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF
+   * - ``<level>.chains.txt``
+     - chain map
+   * - ``constraints/``
+     - SDC of each mode as read
+   * - ``sdc/<level>_<mode>.sdc``
+     - SDC of each mode as the timer writes it on the final netlist and
+       parasitics at SS, with the reference register of each port budget
+   * - ``ir/``
+     - results of ``make ir-drop`` for the functional and shift modes, with
+       their table and gzipped voltage maps
+   * - ``model_check/<corner>.txt``
+     - the top's model against flat timing, by port group
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of every file, the commit, and the run's source files
+
+The top's abstract carries its supply pins on M9 and M8. The M9 pins are the
+straps under the bump columns, the M8 pins the straps along the strip, and
+each bump point is a port of class BUMP on M9. Bump points lie where a 16 um
+pad on the 50 um bump grid covers the straps, in four rows at y = 25, 75, 125
+and 175 um.
+
+Each timing view is written in a session of its own with one corner loaded.
+The slice's views come from its final database under the slice's view
+constraints, as the flow makes them. The top's come from the routed top read
+flat, with each slice as its netlist and parasitics, under
+``constraints/xwb_top_views.sdc``. That file holds the functional mode's
+clocks and case analysis, stops the scan phases at the clock muxes' outputs,
+and puts a 5 fF load on every output. It has no input drive, derate,
+uncertainty or port budget, which the chip adds. The arcs of the top's
+model include the latency of its clock trees, and the clock pins carry it as
+clock tree paths, so the model is to be timed with propagated clocks. OpenSTA
+takes the clock tree paths off the arcs when the clock is ideal. The router's
+timer writes the views of both levels with the inputs of a gate that carry one
+signal timed one by one, as OpenSTA times them (see ``tools/``).
+
+Every port of the top is timed against the ideal edge at its clock port, with
+no external delay, in the model and in the flat top. The setup and hold slack
+of each port must agree within 5 ps (``MODEL_LIMIT``), and every port that is
+timed in one must be timed in the other. ``make model-check-bad`` shows the
+comparison failing on a model of another corner and on a table cut short.
+
+Each view made from the run names, in its first lines, every file it was
+made from and that file's SHA-256 (``source <role> <file> sha256 <digest>``,
+in the file's comment syntax). The manifest step compares these with the run's
+own files. The hand-off fails on a view that is missing, empty or made from
+another database, on a netlist or GDS that differs from the run's, on IR
+results of another layout and on a top GDS that does not hold the eight
+slices. ``make handoff-bad`` shows each of these failing.
+
+Chain map
+---------
+
+The chain map is traced from the final netlists by ``scripts/chain_map.py``,
+and the order of each level's flops must equal the order in which the flow
+stitched them (``scan_chains.txt``). Lines beginning with ``#`` are comments.
+The header gives the design, the number of chains, the scan enable and, at the
+top, the level that ``scan_mode`` holds in the scan modes. Each chain starts
+with a line of its own::
+
+    chain 0 scan_in scan_in[0] scan_out scan_out[0] group 0 phase scan_ph0 length <flops> inversion <0 or 1>
+
+followed by one line for each flop in shift order, the first nearest
+``scan_in``, and ends with ``end chain 0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - field of a flop line
+     - meaning
+   * - position
+     - 0 for the flop next to ``scan_in``
+   * - instance
+     - hierarchical name, levels separated by ``/``, without escapes
+   * - ``si_inv``
+     - 1 where the value at the flop is the inverse of the bit applied at
+       ``scan_in``
+   * - ``so_inv``
+     - 1 where ``scan_out`` shows the inverse of the value that the flop holds
+
+The chain's ``inversion`` is 1 where ``scan_out`` shows the inverse of the bit
+applied at ``scan_in``. At the slice the group is ``-`` and the phase is its
+``clk``.
+
+IR drop covers the functional and shift modes. The capture mode has no IR
+results, because ``make ir-drop`` does not run it.
 
 Timing views that include SRAM paths rest on the kit's typical-only SRAM models
 and are estimates.

@@ -27,4 +27,7 @@ if {[string match 2_* $stage]} {
   set_propagated_clock [all_clocks]
   extract_parasitics -for_timing
 }
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+  source $::env(VIEW_HOOK)
+}
 write_timing_model -library_name ${design}_$corner $::env(VIEW_FILE)
