@@ -102,8 +102,8 @@ $(SLICE_VIEWS): export VIEW_STAGE = $(SLICE_VIEW_STAGE)
 $(SLICE_LAYOUT)/xwb_slice.lib: VIEW_CORNER = slow
 $(SLICE_LAYOUT)/xwb_slice_typical.lib: VIEW_CORNER = typical
 $(SLICE_LAYOUT)/xwb_slice_fast.lib: VIEW_CORNER = fast
-$(SLICE_VIEWS): flow/xwb_slice/views.tcl $(SLICE_LAYOUT)/$(SLICE_VIEW_STAGE).odb $(SLICE_VIEW_SDC) $(SLICE_SETUP)
-	VIEW_CORNER=$(VIEW_CORNER) $(call run_layout,$<,$(@D)/views_$(VIEW_CORNER).log)
+$(SLICE_VIEWS): flow/xwb_slice/views.tcl $(SLICE_LAYOUT)/$(SLICE_VIEW_STAGE).odb $(SLICE_VIEW_SDC) $(SLICE_SETUP) $(PNR_VIEW_HOOK)
+	VIEW_CORNER=$(VIEW_CORNER) VIEW_HOOK=$(PNR_VIEW_HOOK) $(call run_layout,$<,$(@D)/views_$(VIEW_CORNER).log)
 
 # top
 $(TOP_LAYOUT)/%.odb: export NETLIST = $(TOP_NETLIST)

@@ -10,7 +10,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_signoff_parts -noise_cures 0
 
 # repair on extracted wires, routed again round by round
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
+set routed_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $routed_margin \
   -hold_args [list -max_buffer_percent $hold_buffer_percent {*}$hold_options]
 set markers [finish_route]
 if {$markers > 0} {

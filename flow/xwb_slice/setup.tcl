@@ -72,11 +72,12 @@ set eco_setup_margin 5
 set hold_buffer_percent 10
 set hold_options {}
 
-# The channel port lies beneath the slice, where the top has no rows for hold cells, and the
-# top's longer tree, derated early and late, takes up to about 45 ps more of hold there at the
-# far slices than the slice's budgets show. The layout pads these paths for an input that comes
-# earlier and outputs that must hold longer than the budgets say.
-set channel_hold_margin 50
+# The channel port lies beneath the slice and its budgets count from the slice's own mean
+# arrival, while at the top the early and late derates on the tree up to the slice's clock pin
+# open a gap that the top's port buffer only partly covers. The layout pads the channel paths
+# for an input that comes this much earlier and outputs that must hold this much longer than the
+# budgets say. A pad of 50 ps left 35 to 55 ps of hold at FF on every ch_ready at the top.
+set channel_hold_margin 15
 proc adjust_constraints {} {
   set outside [at_mean_arrival clk]
   set margin [expr {-$::channel_hold_margin}]

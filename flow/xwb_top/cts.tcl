@@ -34,21 +34,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # slices' clock
-# The tree builder clocks the slices ahead of the top's registers, which the channel's ready
-# input can't afford: its budget counts from the top's mean arrival and has the port buffer in
-# its path. Every slice's clock pin is delayed by the same amount, which the slices' outputs
-# can spare.
-foreach inst [memory_instances] {
-  if {[[$inst getMaster] getName] ne "xwb_slice"} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  set aim [expr {[pin_arrival $pin] + $slice_clock_delay}]
-  set count [delay_clock_pins [list $pin] $aim $clock_delay_buffer "slice_clock_[$inst getName]"]
-  puts [format "clock: %s at %.1f ps behind %d buffers, aim %.1f ps" [$inst getName] [pin_arrival $pin] $count $aim]
+# The tree builder takes each slice's own tree from its view and clocks the slices' registers
+# with the top's, around one mean arrival, so that one latency at the clk_core pin describes the
+# block. Flat timing of a layout whose slice pins took two more delay buffers found the slices'
+# registers 65 to 85 ps after the top's at SS.
+set top_pins {}
+foreach name {clk_top[0] clk_top[1] clk_top[2] clk_top[3] clk_middle} {
+  lappend top_pins {*}[register_clock_pins [$block findNet $name]]
 }
-detailed_placement
-estimate_parasitics -placement
+puts [format "clock: top registers at %.1f ps" [mean_pin_arrival $top_pins]]
+foreach inst [memory_instances] {
+  if {[[$inst getMaster] getName] eq "xwb_slice"} {
+    puts [format "clock: %s pin at %.1f ps" [$inst getName] [pin_arrival [$inst findITerm clk]]]
+  }
+}
 
 # phase generator
 # The tree builder clocks the two phase registers apart, by the trees behind their phases. The

@@ -69,10 +69,6 @@ set phase_registers u_scan_phase.*
 set scan_enable_registers u_scan_enable.*
 set clock_skew 30
 
-# The slices' clock pins lag the tree by at least this much (one buffer gives about 40 ps at SS),
-# for the channel's ready input, which missed by 20 ps at SS without it, while the slices'
-# outputs had 70 ps to spare.
-set slice_clock_delay 25.0
 set clock_slew 55
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
@@ -84,9 +80,14 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10
 set test_modes {shift capture}
 set test_mode_stages {groute eco}
 set hold_margin 5
+
+# Sign-off's extraction read hold at FF 12 ps worse than the router's on the top's gated trunk to
+# branch paths (launch clock 13 ps later, capture clock 17.5 ps later, data 7 ps faster), so the
+# routed repair and the fix stage keep 15 ps.
+set routed_hold_margin 15
 # last misses on the routed database, in ps
 set eco_setup_aim 12.0
-set eco_hold_aim 5.0
+set eco_hold_aim 15.0
 set eco_rounds 12
 set eco_path_count 200
 set eco_setup_margin 10
