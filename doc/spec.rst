@@ -707,29 +707,14 @@ taps and SRAMs over the slice core, at the routed cell area.
      - 23,860
 
 The slice core is therefore about 150 x 160 um (592 rows of 0.27 um), which
-gives 52.7% at these estimates. The layout flow derives the outline in the
-same way from the synthesized netlist: its cell area with the area that the
-scan flops add, grown by 16% for the clock tree and timing repair, the SRAMs
-and the taps, at 53%. The width is set by the row of SRAMs and pin channels
-described below, and the height follows from the area. For the synthesized
-netlist of the frozen RTL (4,185.5 um2 of cells and 536.0 um2 that the scan
-flops add) it gives the outline of the present layouts:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 30
-
-   * - figure of the layout runs
-     - value
-   * - die
-     - 152.496 x 168.480 um
-   * - core
-     - 148.176 x 164.160 um (608 rows)
-   * - utilization of the routed slice (cells, taps and SRAMs over the core)
-     - 51.1%
-
-The growth of 16% proved larger than the routed slice needed, so the outline
-at RTL freeze below is taken from the routed area instead. The SRAMs take 7,174 um2, 30% of the core. SRAM
+gives 52.7% at these estimates. The width is set by the row of SRAMs and pin
+channels described below, and the height follows from the area. Until RTL
+freeze the layout flow derived the height from the synthesized cell area and
+the area that the scan flops add, grown by 16% for the clock tree and timing
+repair, which gave a core of 608 rows and 51.1% once routed. That growth
+proved larger than the routed slice needed, so the outline at RTL freeze below
+is taken from the routed area instead. The SRAMs take 7,174 um2, 30% of the
+core. SRAM
 hold (50 ps in their Liberty) is met by clocking the SRAMs slightly ahead of
 the flops that launch into them, not by delay cells, since about 800 SRAM
 inputs per slice would otherwise take several thousand hold buffers. The hold
@@ -763,38 +748,30 @@ stays at 148.176 um, set by the row of SRAMs, so the height is 158.15 um, or
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 30
 
    * - outline
      - at 53% (frozen)
-     - present layout
    * - slice core
-     - 148.176 x 158.220 um
-     - 148.176 x 164.160 um
+     - 148.176 x 158.220 um (586 rows)
    * - slice die
      - 152.496 x 162.540 um
-     - 152.496 x 168.480 um
    * - slice die area
      - 24,786.7 um2
-     - 25,692.5 um2
    * - slice utilization
      - 53.0%
-     - 51.1%
    * - strip die
-     - 1,304.802 x 218.160 um
      - 1,304.802 x 218.160 um
    * - strip die area
      - 284,655.6 um2
-     - 284,655.6 um2
    * - strip core
-     - 1,300.482 x 213.840 um
      - 1,300.482 x 213.840 um
 
 The strip's length is set by the slices' width, the channels and the west
 column, and its height by its aspect ratio of six, so the shorter slice only
-widens the north band, by 5.94 um. The present layouts keep the 608-row slice
-core, which was derived from the synthesized area grown by 16% before the
-routed area was known. The next layout of the slice takes the frozen outline.
+widens the north band, by 5.94 um. The slice's floorplan takes the frozen core
+as it stands and fails if the synthesized netlist with its scan flops, SRAMs
+and taps takes more than 53% of it before the clock tree and repair.
 
 Strip
 -----
@@ -823,10 +800,10 @@ Strip
      - 3.792
    * - slice height
      - 160
-     - 168.480
+     - 162.540
    * - north band
      - 40
-     - 41.568
+     - 47.508
    * - die margins
      -
      - 4.320
@@ -834,7 +811,7 @@ Strip
      - 200
      - 218.160
 
-The layout figures are those of the layout run ``top_route_modes``. The flow
+The layout figures are those of the layouts at the frozen outline. The flow
 places the slices 160.560 um apart from the west column on, which leaves
 channels of 8.064 um. They stand above a band of six rows and the slices' halo
 of 2 um, which holds the buffers of the channel ports. The height follows from

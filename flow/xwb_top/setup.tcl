@@ -86,7 +86,9 @@ set hold_margin 5
 # routed repair and the fix stage keep 15 ps.
 set routed_hold_margin 15
 # last misses on the routed database, in ps
-set eco_setup_aim 12.0
+# Flat timing counts the ingress budgets from the mean of both levels' registers, which lay 8 ps
+# after the top's own at SS, so the top aims higher than the slice.
+set eco_setup_aim 25.0
 set eco_hold_aim 15.0
 set eco_rounds 12
 set eco_path_count 200
