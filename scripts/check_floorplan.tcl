@@ -258,8 +258,46 @@ if {$level eq "xwb_top"} {
   }
 
   # channel pins straight beneath the slice pins
+  # A port is followed through every buffer between it and the slice pin, because hold repair
+  # can put a second buffer behind the port's own (u_slice0/ch_ready on the top's ECO stage).
+  proc is_buffer {master} {
+    regexp {^(BUF|HB)} [$master getName]
+  }
+  proc channel_ports {iterm} {
+    set outward [expr {[$iterm isInputSignal] ? "input" : "output"}]
+    set ports {}
+    set frontier [list [$iterm getNet]]
+    set seen {}
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      lappend ports {*}[$net getBTerms]
+      foreach other [$net getITerms] {
+        set buffer [$other getInst]
+        if {$buffer eq [$iterm getInst] || ![is_buffer [$buffer getMaster]]} {
+          continue
+        }
+        set near [expr {$outward eq "input" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        foreach far [$buffer getITerms] {
+          set step [expr {$outward eq "input" ? [$far isInputSignal] : [$far isOutputSignal]}]
+          if {$near && $step && [$far getNet] ne "NULL"} {
+            lappend frontier [$far getNet]
+          }
+        }
+      }
+    }
+    return $ports
+  }
+
   set misplaced 0
   set aligned 0
+  set pins 0
+  set untraced 0
+  set traced {}
   foreach entry $slices {
     set slice [lindex $entry 0]
     lassign [$slice getLocation] slice_x slice_y
@@ -268,36 +306,50 @@ if {$level eq "xwb_top"} {
       if {![string match ch_* $name] || [$iterm getNet] eq "NULL"} {
         continue
       }
+      incr pins
       set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
       set pin_x [expr {$slice_x + ([$shape xMin] + [$shape xMax]) / 2}]
-
-      # through the port's buffer in the band beneath the slice
-      set bterms [[$iterm getNet] getBTerms]
-      foreach other [[$iterm getNet] getITerms] {
-        set buffer [$other getInst]
-        if {$buffer ne [$iterm getInst] && [string match BUF* [[$buffer getMaster] getName]]} {
-          set far [expr {[$other isInputSignal] ? [$buffer findITerm Y] : [$buffer findITerm A]}]
-          lappend bterms {*}[[$far getNet] getBTerms]
+      set bterms [channel_ports $iterm]
+      if {[llength $bterms] != 1} {
+        incr untraced
+        if {$untraced <= 5} {
+          fault "[$slice getName]/$name reaches [llength $bterms] ports through its buffers, not one"
         }
+        continue
       }
-      foreach bterm $bterms {
-        set port_box [$bterm getBBox]
-        set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-        if {$port_x != $pin_x || [edge_of $bterm] ne "bottom"} {
-          incr misplaced
-          if {$misplaced <= 5} {
-            fault "port [$bterm getName] stands [um [expr {$port_x - $pin_x}]] um beside [$slice getName]/$name"
-          }
-        } else {
-          incr aligned
+      set bterm [lindex $bterms 0]
+      dict set traced [$bterm getName] 1
+      set port_box [$bterm getBBox]
+      set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+      if {$port_x != $pin_x || [edge_of $bterm] ne "bottom"} {
+        incr misplaced
+        if {$misplaced <= 5} {
+          fault "port [$bterm getName] stands [um [expr {$port_x - $pin_x}]] um beside [$slice getName]/$name"
         }
+      } else {
+        incr aligned
       }
     }
   }
-  if {$misplaced == 0 && $aligned > 0} {
-    pass "$aligned channel ports straight beneath their slice pins"
-  } elseif {$aligned == 0} {
-    fault "no channel port found beneath a slice"
+  set ports 0
+  set unreached 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^ch\d+_} [$bterm getName]]} {
+      incr ports
+      if {![dict exists $traced [$bterm getName]] && [incr unreached] <= 5} {
+        fault "port [$bterm getName] is reached from no slice pin"
+      }
+    }
+  }
+  if {$misplaced > 5} {
+    fault "[expr {$misplaced - 5}] more channel ports beside their slice pins"
+  }
+  if {$pins == 0} {
+    fault "no channel pin found on a slice"
+  } elseif {$aligned == $pins && $aligned == $ports} {
+    pass "$aligned of $ports channel ports straight beneath their slice pins"
+  } else {
+    fault "$aligned of $ports channel ports traced to a slice pin straight above ($untraced pins untraced)"
   }
 
   # ingress in the middle of the north edge

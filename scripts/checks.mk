@@ -9,7 +9,7 @@ SCAN_SLICE := $(CHECKS_BUILD)/scan_slice
 SCAN_TOP := $(CHECKS_BUILD)/scan_top
 SCAN_BAD := $(CHECKS_BUILD)/scan_bad
 
-.PHONY: check-scan check-scan-slice check-scan-top check-scan-bad check-scan-top-bad
+.PHONY: check-scan check-scan-slice check-scan-top check-scan-bad check-scan-top-bad check-scan-top-stuck
 
 check-scan: check-scan-slice check-scan-top
 
@@ -65,6 +65,24 @@ check-scan-top-bad:
 	  if grep -q '^SCAN PASS' $(SCAN_TOP)/late.log; then echo "check-scan-top-bad: FAIL, a late capture passed"; exit 1; fi; \
 	  grep -q '^FAIL chain 0 capture' $(SCAN_TOP)/late.log || { echo "check-scan-top-bad: FAIL, no capture fault found"; exit 1; }; \
 	  echo "check-scan-top-bad: pass, the top's scan check failed a capture one period late"
+
+# The top's netlist as check-scan-top read it, with the retimed scan enable of group 3 held low.
+# The RTL benches cannot see this fault, because the RTL has no chains. The group's chains, and the
+# chains of group 0 that thread the east trunk's flops, must fail.
+SCAN_STUCK ?= $(CHECKS_BUILD)/scan_stuck
+check-scan-top-stuck:
+	@$(call scan_missing,check-scan-top-stuck,$(SCAN_TOP)/input/xwb_top.v $(SCAN_TOP)/input/xwb_slice.v)
+	@rm -rf $(SCAN_STUCK) && mkdir -p $(SCAN_STUCK)/input
+	@cp $(SCAN_TOP)/input/xwb_slice.v $(SCAN_STUCK)/input/xwb_slice.v
+	@python3 scripts/scan_stuck.py $(SCAN_TOP)/input/xwb_top.v 'u_scan_enable.group_stage[3]' $(SCAN_STUCK)/input/xwb_top.v
+	@scripts/scan_check.sh check-scan-top-stuck $(SCAN_STUCK) xwb_top $(SCAN_STUCK)/input/xwb_slice.v $(SCAN_STUCK)/input/xwb_top.v \
+	  > $(SCAN_STUCK)/check.log 2>&1; status=$$?; tail -1 $(SCAN_STUCK)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "check-scan-top-stuck: FAIL, the chains shifted with the scan enable of group 3 held low"; exit 1; fi; \
+	  for chain in 12 13 14 15; do \
+	    grep -q "^FAIL chain $$chain shift:" $(SCAN_STUCK)/check.log \
+	      || { echo "check-scan-top-stuck: FAIL, chain $$chain did not fail its shift"; exit 1; }; \
+	  done; \
+	  echo "check-scan-top-stuck: pass, the scan check failed the chains of group 3 with its scan enable held low"
 
 # threshold flavours and hold buffers
 
@@ -155,3 +173,31 @@ check-reset-x-bad:
 	@( $(call reset_x_run,missing model,$(RESET_X)/bad_missing,$(RESET_X_TOP_FILES) tb/models/missing.sv,xwb_reset_x_tb,) ) \
 	  && { echo "check-reset-x-bad: FAIL, a missing file passed"; exit 1; } || true
 	@echo "check-reset-x-bad: pass, the check failed short resets, interrupt registers without reset and a missing file"
+
+# channel ports of the top
+
+FLOORPLAN_TOP_DEF ?= $(TOP_LAYOUT)/$(FLOORPLAN_STAGE).def
+FLOORPLAN_TOP_SLICE_LEF ?= $(SLICE_LAYOUT)/xwb_slice.lef
+FLOORPLAN_TOP_BAD := $(CHECKS_BUILD)/floorplan_top_bad
+
+.PHONY: check-floorplan-top-bad
+
+# A copy of the top's layout with the first buffer behind ch0_ready made an inverter must fail,
+# with that port untraced.
+check-floorplan-top-bad:
+	@for file in $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_TOP_SLICE_LEF); do \
+	  [ -f $$file ] || { echo "check-floorplan-top-bad: FAIL, no $$file"; exit 1; }; done
+	@rm -rf $(FLOORPLAN_TOP_BAD) && mkdir -p $(FLOORPLAN_TOP_BAD)
+	@buffer=$$(grep -m1 -oE '^ *- ch0_ready \( PIN ch0_ready \) \( \S+ A \)' $(FLOORPLAN_TOP_DEF) | awk '{print $$8}'); \
+	  [ -n "$$buffer" ] || { echo "check-floorplan-top-bad: FAIL, no buffer behind ch0_ready"; exit 1; }; \
+	  sed -E "s/^(    - $$buffer )BUF(x\S+) /\1INV\2 /" $(FLOORPLAN_TOP_DEF) > $(FLOORPLAN_TOP_BAD)/xwb_top.def; \
+	  grep -qE "^    - $$buffer INV" $(FLOORPLAN_TOP_BAD)/xwb_top.def || { echo "check-floorplan-top-bad: FAIL, $$buffer was not changed"; exit 1; }; \
+	  echo "$$buffer made an inverter"
+	@LEVEL=xwb_top LIMITS=signoff/xwb_top.limits.toml DEF=$(FLOORPLAN_TOP_BAD)/xwb_top.def EXTRA_LEFS=$(FLOORPLAN_TOP_SLICE_LEF) \
+	  SLICE_DIR=$(patsubst %/,%,$(dir $(FLOORPLAN_TOP_SLICE_LEF))) openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOORPLAN_TOP_BAD)/check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOORPLAN_TOP_BAD)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-top-bad: FAIL, the check passed"; exit 1; fi; \
+	  for fault in "u_slice0/ch_ready reaches 0 ports" "port ch0_ready is reached from no slice pin" "ports traced to a slice pin straight above (1 pins untraced)"; do \
+	    grep -qF -- "$$fault" $(FLOORPLAN_TOP_BAD)/check.log || { echo "check-floorplan-top-bad: FAIL, missed: $$fault"; exit 1; }; \
+	  done
+	@echo "check-floorplan-top-bad: pass, the check failed the top with an untraceable channel port"

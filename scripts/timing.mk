@@ -12,8 +12,10 @@ CHECK_TIMEOUT ?= 1800
 
 # The layouts may be rewritten by a later run, so the sessions read copies. The layout files are
 # not prerequisites, because the flow's rules would then rebuild a layout whose scripts changed.
-FLAT_LAYOUT_FILES := $(SLICE_LAYOUT)/final.def:xwb_slice.def $(SLICE_LAYOUT)/final.v:xwb_slice.v \
-  $(SLICE_LEF):xwb_slice.lef $(TOP_LAYOUT)/final.def:xwb_top.def $(TOP_LAYOUT)/final.v:xwb_top.v
+FLAT_SLICE_LAYOUT ?= $(SLICE_LAYOUT)
+FLAT_TOP_LAYOUT ?= $(TOP_LAYOUT)
+FLAT_LAYOUT_FILES := $(FLAT_SLICE_LAYOUT)/final.def:xwb_slice.def $(FLAT_SLICE_LAYOUT)/final.v:xwb_slice.v \
+  $(FLAT_SLICE_LAYOUT)/xwb_slice.lef:xwb_slice.lef $(FLAT_TOP_LAYOUT)/final.def:xwb_top.def $(FLAT_TOP_LAYOUT)/final.v:xwb_top.v
 
 flat-inputs:
 	@mkdir -p $(FLAT_INPUTS)
@@ -92,21 +94,31 @@ clock-skew-table: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status)
 	@python3 scripts/clock_skew.py --skew-limit $(SKEW_LIMIT) --offset-limit $(PHASE_OFFSET_LIMIT) \
 	  $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).arrivals)
 
-# A 1 ps skew limit on the layout's arrivals must fail every group, and the small file in
-# tests/cases, with one group spread 150 ps, a phase 300 ps late and a line cut short, must fail
-# for each. So must a missing file.
+# A 1 ps skew limit on the layout's arrivals must fail every group. So must copies of the slow
+# arrivals with one top register 150 ps late, one register of u_slice2 on scan_ph2 and scan_ph2
+# 300 ps late, the small file in tests/cases with a line cut short, and a missing file.
+SKEW_BAD_SHIFTED := $(FLAT_BAD)/shifted.arrivals
+SKEW_BAD_PHASES := $(FLAT_BAD)/phases.arrivals
 clock-skew-bad: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status)
 	@mkdir -p $(FLAT_BAD)
-	@$(MAKE) --no-print-directory clock-skew-table SKEW_LIMIT=0.001 > $(FLAT_BAD)/skew_limit.log 2>&1 \
+	@python3 scripts/clock_skew.py --skew-limit 0.001 $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).arrivals) \
+	  > $(FLAT_BAD)/skew_limit.log 2>&1 \
 	  && { echo "clock-skew-bad: FAIL, a 1 ps limit passed"; exit 1; } || true
-	@groups=$$(awk '$$1 ~ /^(func|shift|capture)$$/ && $$4 ~ /^[0-9]+$$/' $(FLAT_BAD)/skew_limit.log | wc -l); \
-	  test $$groups -gt 0 -a $$groups -eq $$(grep -c '^FAIL .*: skew ' $(FLAT_BAD)/skew_limit.log) \
+	@groups=$$(awk '$$1 ~ /^(func|shift|capture)$$/ && $$3 ~ /^[0-3]$$/' $(FLAT_BAD)/skew_limit.log | wc -l); \
+	  test $$groups -eq 24 -a $$groups -eq $$(grep -c '^FAIL .*: skew ' $(FLAT_BAD)/skew_limit.log) \
 	  || { echo "clock-skew-bad: FAIL, a 1 ps limit did not fail every group"; exit 1; }
-	@python3 scripts/clock_skew.py tests/cases/clock_skew_bad.arrivals > $(FLAT_BAD)/skew_case.log \
-	  && { echo "clock-skew-bad: FAIL, the bad arrivals passed"; exit 1; } || true
-	@for fault in "line 20: can't read" "func slow 2: skew 0.150 ns" "scan_ph2 arrives 1.300 ns after scan_ph1"; do \
-	  grep -qF -- "$$fault" $(FLAT_BAD)/skew_case.log || { echo "clock-skew-bad: FAIL, missed: $$fault"; exit 1; }; \
+	@awk -F'\t' -v OFS='\t' 'NR > 1 && !done && $$3 == "clk_core" && $$8 !~ /^u_slice/ { $$6 += 0.150; $$7 += 0.150; done = 1 } 1' \
+	  $(FLAT_BUILD)/func_slow.arrivals > $(SKEW_BAD_SHIFTED)
+	@awk -F'\t' -v OFS='\t' 'NR > 1 && !done && $$8 ~ /^u_slice2\// { $$3 = "scan_ph2"; done = 1 } \
+	  NR > 1 && $$3 == "scan_ph2" { $$6 += 0.300; $$7 += 0.300 } 1' $(FLAT_BUILD)/shift_slow.arrivals > $(SKEW_BAD_PHASES)
+	@for case in $(SKEW_BAD_SHIFTED) $(SKEW_BAD_PHASES) tests/cases/clock_skew_bad.arrivals $(FLAT_BAD)/missing.arrivals; do \
+	  python3 scripts/clock_skew.py $$case > $(FLAT_BAD)/skew_$$(basename $$case .arrivals).log \
+	    && { echo "clock-skew-bad: FAIL, $$case passed"; exit 1; }; \
+	done; true
+	@grep -h '^FAIL' $(FLAT_BAD)/skew_{shifted,phases,clock_skew_bad,missing}.log | cut -c1-160
+	@for fault in "skew_shifted.log:FAIL func slow 0: skew " "skew_phases.log:is clocked by scan_ph2, its group 1 by scan_ph1" \
+	  "skew_phases.log:FAIL shift slow: scan_ph2 arrives " "skew_clock_skew_bad.log:line 20: can't read" \
+	  "skew_missing.log:No such file"; do \
+	  grep -qF -- "$${fault#*:}" $(FLAT_BAD)/$${fault%%:*} || { echo "clock-skew-bad: FAIL, missed: $$fault"; exit 1; }; \
 	done
-	@python3 scripts/clock_skew.py $(FLAT_BAD)/missing.arrivals > $(FLAT_BAD)/skew_missing.log \
-	  && { echo "clock-skew-bad: FAIL, a missing file passed"; exit 1; } || true
-	@echo "clock-skew-bad: pass, the check failed a 1 ps limit, a wide group, a late phase, a cut line and a missing file"
+	@echo "clock-skew-bad: pass, the check failed a 1 ps limit, a late top register, a slice on another phase, a late phase, a cut line and a missing file"
