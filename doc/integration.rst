@@ -27,6 +27,11 @@ layer up to M9, so no chip signal can pass over it.
      - west edge
      - ``scan_clk`` and its phases
 
+The clock and scan figures below were measured on the layouts at the frozen
+outline (the 586-row slice and the top built on it). The release run rebuilds
+the same clock trees, because the flow is deterministic, so these figures
+stand for it.
+
 Clocks
 ======
 
@@ -53,18 +58,232 @@ Clocks
      - used in scan mode only, divided inside into ``scan_ph0`` to
        ``scan_ph3`` at 250 MHz
 
+``clk_core`` runs as one balanced tree from its pin at the north middle
+through the clock muxes of all four groups. The registers of the slices and
+those of the top are clocked around one mean arrival, so that every port
+register lies near it. Each clock mux is one library cell (``AO22x2``) behind
+the wrapper ``xwb_clock_mux``. It takes the functional clock on B1, the scan
+phase on A1, ``scan_mode`` on A2 and its inverse on B2, so case analysis on
+``scan_mode`` passes exactly one clock in each mode. Group g (slices 2g and
+2g + 1) takes ``u_group_clock_mux<g>``, which passes ``clk_core`` or
+``scan_ph<g>``. The top's registers take ``u_top_clock_mux0`` to ``3``,
+``u_middle_clock_mux`` and ``u_hclk_mux``, which pass ``clk_core`` or
+``hclk`` in functional mode and ``scan_ph0`` in the scan modes.
+
 Both functional clocks must run while their resets are asserted, because every
 flop has a synchronous reset. ``scan_mode`` selects the clocks of each group
 through plain muxes, which would pass a runt pulse if it changed while a clock
 runs. It must therefore change only while ``clk_core``, ``hclk`` and
-``scan_clk`` are held low.
+``scan_clk`` are held low. In the scan modes ``clk_core`` and ``hclk`` must
+stay low, as the constraints of those modes assume.
+
+Latency
+-------
+
+The latency of a clock is the mean arrival of its rising edge at the clock
+pins of its registers, both levels together, counted from the edge at the
+block's clock pin. Each register's arrival is taken midway between its early
+and late arrival under 5% OCV. A scan phase is counted from the ``scan_clk``
+edge that raises it, so its latency includes the phase generator and the
+delay that the layout adds to each phase. The SRAMs' clock pins are not
+counted. The figures come from flat timing of the layouts at the frozen
+outline (``make flat-timing``), which timed both levels read flat with their
+extracted parasitics and each clock pin driven by a ``BUFx2_ASAP7_75t_R``.
+Flat timing runs at the slow (SS) and fast (FF) corners only, so no typical
+figure is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 11 12 10 14 9 10 14 9
+
+   * - clock
+     - mode
+     - registers
+     - SS mean (ps)
+     - SS min, max (ps)
+     - SS spread (ps)
+     - FF mean (ps)
+     - FF min, max (ps)
+     - FF spread (ps)
+   * - ``clk_core``
+     - functional
+     - 64,515
+     - 603.5
+     - 579.6, 624.0
+     - 44.4
+     - 378.7
+     - 349.5, 396.5
+     - 47.0
+   * - ``hclk``
+     - functional
+     - 481
+     - 486.6
+     - 483.7, 500.1
+     - 16.4
+     - 286.6
+     - 282.3, 301.6
+     - 19.3
+   * - ``scan_clk``
+     - every mode
+     - 2
+     - 90.7
+     - 90.7, 90.7
+     - 0.0
+     - 55.5
+     - 55.5, 55.5
+     - 0.0
+   * - ``scan_ph0``
+     - shift, capture
+     - 20,879
+     - 1,083.1
+     - 1,037.5, 1,100.1
+     - 62.6
+     - 659.0
+     - 613.3, 676.4
+     - 63.1
+   * - ``scan_ph1``
+     - shift, capture
+     - 14,707
+     - 1,085.8
+     - 1,080.2, 1,119.3
+     - 39.2
+     - 679.8
+     - 670.5, 687.4
+     - 16.9
+   * - ``scan_ph2``
+     - shift, capture
+     - 14,707
+     - 1,059.5
+     - 1,053.4, 1,076.9
+     - 23.4
+     - 639.3
+     - 616.3, 647.2
+     - 30.9
+   * - ``scan_ph3``
+     - shift, capture
+     - 14,708
+     - 1,095.7
+     - 1,076.3, 1,105.3
+     - 29.0
+     - 698.9
+     - 636.8, 708.6
+     - 71.9
+
+``clk_core`` reaches 58,824 registers in the slices and 5,691 in the top.
+The two means differ by 9.1 ps at SS and 7.6 ps at FF, with the slices later,
+so both levels are clocked around one mean arrival. ``scan_clk`` clocks only
+the two flops of the phase generator. In functional mode the phases reach only
+the scan-enable registers, and their figures are not given.
+
+Skew and phase offsets
+----------------------
+
+Skew is the spread of the arrivals within a group, which may be at most
+100 ps. Group g holds slices 2g and 2g + 1 (14,706 registers). Group 0 also
+holds the top's registers, 5,691 on ``clk_core`` in functional mode and 6,173
+on ``scan_ph0`` in the scan modes. The scan-enable registers count in the
+group of their phase. The figures, in ps, come from ``make clock-skew`` on the
+same flat timing, in which the shift and capture modes give the same
+arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - group
+     - functional, SS
+     - functional, FF
+     - shift and capture, SS
+     - shift and capture, FF
+   * - 0
+     - 41
+     - 43
+     - 63
+     - 63
+   * - 1
+     - 13
+     - 16
+     - 39
+     - 17
+   * - 2
+     - 13
+     - 17
+     - 23
+     - 31
+   * - 3
+     - 18
+     - 21
+     - 29
+     - 72
+
+In the scan modes each phase group must be clocked 1.0 ns after the one
+before, within 100 ps, measured between the groups' mean arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - groups
+     - SS (ns)
+     - FF (ns)
+   * - ``scan_ph0`` to ``scan_ph1``
+     - 1.003
+     - 1.021
+   * - ``scan_ph1`` to ``scan_ph2``
+     - 0.974
+     - 0.960
+   * - ``scan_ph2`` to ``scan_ph3``
+     - 1.036
+     - 1.060
+
+Driving the clocks
+------------------
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers (see Port timing), not from the clock pin. The chip must therefore
+clock the registers on the far side of each port at that mean arrival. Its
+tree must reach ``clk_core`` at the north pin earlier than the registers of
+the buffer manager and the channel controllers by the block's ``clk_core``
+latency, and reach ``hclk`` earlier than the AHB-Lite fabric's registers by
+the ``hclk`` latency. A chip tree that takes each pin as a sink with that
+latency as its insertion delay meets this. The block's Liberty view carries
+the latency of its trees on its clock pins as clock tree paths (see Hand-off
+set). The latencies hold for a pin driven like a ``BUFx2_ASAP7_75t_R``. A
+weaker driver adds to them.
+
+``hclk`` is asynchronous to ``clk_core``, so the two trees need no balancing
+against each other. ``scan_clk`` runs at 1 GHz in the scan modes, and the
+tester times every test port from it as described in Tester timing. In
+functional mode ``scan_clk`` reaches only the phase generator and the
+scan-enable registers, which ``scan_mode`` keeps from every functional
+register, so it can be held low.
 
 Reset sequencing
 ================
 
 Both resets are asynchronous inputs, active low, and are synchronized inside.
-The minimum lengths and the effect of each reset alone are given in the
-interface, section Resets. At power-up the sequence is:
+Each must be held low, with its clock running, for at least the length below.
+The lengths cover the two-flop synchronizer, the reset pipeline to the
+farthest slice, and the crossing of each reset into the other clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - reset
+     - clock
+     - minimum length
+     - seen in the other domain
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 32 cycles (26.7 ns)
+     - 21 ``hclk`` cycles
+   * - ``hresetn``
+     - ``hclk``
+     - 16 cycles (20 ns)
+     - 24 ``clk_core`` cycles
+
+At power-up the sequence is:
 
 #. Start ``clk_core`` and ``hclk`` and assert both resets together, each for
    at least its minimum length.
@@ -80,15 +299,22 @@ A core reset alone later loses every LBA accepted but not completed and makes
 every key slot invalid. Software programs the keys again after it, and the
 buffer manager sends again every LBA whose frame was not completed. An
 ``hresetn`` alone leaves the core side running and completes a key command in
-flight, and software sets up the interrupt registers again after it.
+flight, and software sets up the interrupt registers again after it. Each
+reset alone is held for the same minimum length. The full effect of each reset
+is given in the interface, section Resets.
 
 Port timing
 ===========
 
-Every port budget is the external delay at the pin, relative to the clock
-named. Inputs have a minimum external delay of 0 for hold. Every port is
-specified with a load of 5 fF and a driver ``BUFx2_ASAP7_75t_R``. The time left
-inside the block is the period less the budget and the setup uncertainty.
+Every port budget is the external delay at the pin. It counts from the mean
+arrival of the named clock at the block's registers, not from the edge at the
+clock pin. The constraints set it through the sign-off's ``at_mean_arrival``
+helper, which names as reference the register whose arrival is nearest the
+mean at every corner. Inputs have a minimum external delay of 0 for hold.
+Every port is specified with a load of 5 fF and a driver
+``BUFx2_ASAP7_75t_R``, and the outputs have a maximum transition of 150 ps.
+The time left inside the block is the period less the budget and the setup
+uncertainty. These are the budgets of the functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -132,26 +358,107 @@ inside the block is the period less the budget and the setup uncertainty.
      - ``hclk``
      - 500 ps
      - 715 ps
-   * - scan data
-     - ``scan_in[4g+c]``, ``scan_out[4g+c]``
-     - ``scan_ph<g>``
-     - 1.6 ns
-     - 2.28 ns
-   * - scan enable
-     - ``scan_en``
-     - ``scan_ph3``
-     - 1.6 ns
-     - 2.28 ns
    * - phase reset
      - ``scan_ph_reset``
      - ``scan_clk``
-     - 0.5 ns
-     - 0.38 ns
+     - 500 ps
+     - 380 ps
 
-``rst_core_n`` and ``hresetn`` have no budget because they are synchronized,
-and ``scan_mode`` is static. The scan ports are timed to the phase of their
-group at the block's boundary. A tester derives those phases from
-``scan_clk`` as described below.
+``rst_core_n`` and ``hresetn`` have no budget because they are synchronized.
+Their paths to the first synchronizer stage are bounded to 833.3 ps from the
+ideal clock edge, with no hold check. ``scan_mode`` is static, and
+``scan_ph_reset`` keeps its budget in every mode. In the scan modes the other
+ports are timed from the tester's timing, against the phase of their group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - ports
+     - clock
+     - external delay, min
+     - external delay, max
+     - left inside
+   * - ``scan_in[4g+c]``, ``scan_out[4g+c]``
+     - ``scan_ph<g>``
+     - 0
+     - 1.6 ns
+     - 2.28 ns
+   * - ``scan_en``
+     - ``scan_ph3``
+     - 0
+     - 1.6 ns
+     - 2.28 ns
+   * - ingress, AHB-Lite inputs and outputs
+     - ``scan_ph0``
+     - 2 ns
+     - 2 ns
+     - 1.88 ns
+   * - ``ch<k>_ready`` and the outputs of channel k
+     - ``scan_ph<k/2>``
+     - 2 ns
+     - 2 ns
+     - 1.88 ns
+
+The scan ports are timed to the phase of their group, and count from its mean
+arrival like every other budget. A tester derives those phases from
+``scan_clk`` as described in Tester timing.
+
+Channel ports
+=============
+
+A word is taken at a rising edge of ``clk_core`` at which ``ch<k>_valid`` and
+``ch<k>_ready`` are both 1. An offered word and its marks hold until the word
+is taken, and only a core reset withdraws it. ``ch<k>_ready`` may change in
+any cycle. A frame is 1,024 words, the first with ``ch<k>_first`` and the last
+with ``ch<k>_last``, each carrying the frame's LBA number on ``ch<k>_lba``.
+The channel controller must act on three one-word marks, which carry
+``ch<k>_abort`` and no ciphertext:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 8 8 14 38
+
+   * - word
+     - first
+     - last
+     - abort
+     - data
+     - lba
+     - action of the channel controller
+   * - abort word
+     - 0
+     - 1
+     - 1
+     - 0
+     - the frame's
+     - discard every word of the frame in progress
+   * - cancel frame
+     - 1
+     - 1
+     - 1
+     - 0
+     - the old LBA
+     - discard the complete frame that ended just before it on this channel
+   * - reset word
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - discard any frame that the core reset cut
+
+A cancel frame is the next word offered after the last word of the frame it
+cancels, and it is offered no later than the second cycle after that last
+word is taken. A complete frame is therefore final once the next word offered
+is not a cancel frame, or once two cycles have passed after its last word was
+taken without a cancel frame on the port, and the controller must keep it
+until then. A frame that was stopped by an abort word or cancelled may be
+sent again later, whole and from word 0, and is then an ordinary frame. The
+reset word and a cancel frame for LBA 0 differ only in ``ch<k>_data``, so a
+controller that is not reset with ``rst_core_n`` can tell them apart. The
+cases that lead to each mark are given in the interface, section Rewrite of a
+live LBA.
 
 Buffer manager
 ==============
@@ -162,8 +469,17 @@ sends whole LBAs round-robin over the eight channels with no idle cycles, and
 keeps key commands out of periods that need the full rate. Each channel alone
 reaches 4.8 GB/s whenever it is fed.
 
+Scan test
+=========
+
+In the scan modes ``scan_mode`` is 1 and every group runs on its own phase of
+``scan_clk``. Group g (slices 2g and 2g + 1) shifts and captures on
+``scan_ph<g>``, and the top with its ``hclk`` domain belongs to group 0 on
+``scan_ph0``. The phases rise 1 ns apart in group order, each every 4 ns, so
+at most a quarter of the flops switch on any ``scan_clk`` edge.
+
 Scan protocol
-=============
+-------------
 
 ``scan_en`` passes two retiming stages before it reaches the flops. It is
 registered at the west end on ``scan_ph3``, and then once in each group on the
@@ -172,15 +488,19 @@ group's own phase. The protocol allows for both:
 #. With the clocks held low, set ``scan_mode`` to 1 and ``scan_en`` to 1.
 #. Start ``scan_clk`` and hold ``scan_ph_reset`` at 1 for at least one
    ``scan_clk`` cycle, changing it at falling edges of ``scan_clk``. The
-   phases then rise at the ``scan_clk`` edges given in the interface, section
-   Phases.
+   first rising edge of ``scan_clk`` that samples it low raises ``scan_ph0``,
+   and ``scan_ph<g>`` then rises at ``scan_clk`` edges g, g + 4, g + 8 and so
+   on. ``scan_ph_reset`` is pulsed once, before the first pattern, because a
+   load in the middle of a pattern spoils it.
 #. Let two periods of ``scan_ph3`` pass so that every group register holds
    ``scan_en``. Then shift, applying ``scan_in[4g+c]`` and reading
    ``scan_out[4g+c]`` against the rising edges of ``scan_ph<g>``. The number
-   of shifts is the longest chain in the chain map.
+   of shifts is the longest chain in the chain map, 5,219 flops (chain 3) in
+   the layouts at the frozen outline.
 #. To capture, hold ``scan_en`` at 0 across exactly one rising edge of
-   ``scan_ph3``. Each group captures once, at the edge given in the
-   interface, section Scan enable, and shifts again from its next edge.
+   ``scan_ph3``. If that edge samples the change at time E, groups 0 to 3
+   capture once at E + 5, E + 6, E + 7 and E + 8 ns, and shift again from
+   their next edge.
 #. Shift the response out while the next pattern is shifted in.
 
 Capture uses the same staggered phases as shift. The pattern generator must
@@ -188,6 +508,267 @@ model the four phases as four capture clocks 1 ns apart in group order, with
 the top's flops in group 0. A path from a group to a later one therefore sees
 the value that its launching flop captured in the same capture step, with at
 least 1 ns between the two edges.
+
+Tester timing
+-------------
+
+The tester runs a 4 ns cycle, one period of each phase, and times every port
+from the moment the port's phase reaches the block's registers. That moment is
+the ``scan_clk`` edge that raises the phase plus the phase's latency in the
+table under Latency (1,059 to 1,096 ps at SS and 639 to 699 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 31 31
+
+   * - ports
+     - phase
+     - shift mode
+     - capture mode
+   * - ``scan_in[4g+c]``
+     - ``scan_ph<g>``
+     - change no earlier than the phase's arrival and settle within 1.6 ns
+       after it
+     - as in shift
+   * - ``scan_out[4g+c]``
+     - ``scan_ph<g>``
+     - valid from 1.6 ns before the phase's next arrival until that arrival
+     - as in shift
+   * - ``scan_en``
+     - ``scan_ph3``
+     - change no earlier than the phase's arrival and settle within 1.6 ns
+       after it
+     - as in shift
+   * - ingress and AHB-Lite inputs
+     - ``scan_ph0``
+     - held constant
+     - change once a cycle, 2 ns after the phase's arrival
+   * - ``ch<k>_ready``
+     - ``scan_ph<k/2>``
+     - held constant
+     - change once a cycle, 2 ns after the phase's arrival
+   * - ingress, AHB-Lite and channel outputs
+     - as their inputs
+     - not read
+     - strobe 2 ns after the arrival of the phase that launches them
+   * - ``scan_ph_reset``
+     - ``scan_clk``
+     - change at a falling edge of ``scan_clk``, no earlier than the rising
+       edge's arrival at the phase generator and within 500 ps after it
+     - as in shift
+
+Both scan modes are constrained with the capture mode's timing of the
+functional ports, an input and output delay of 2 ns for setup and hold
+against the phase, which the constant inputs of shift mode also meet. In the
+scan modes the bound on ``rst_core_n`` and ``hresetn`` counts from
+``scan_clk``.
+
+Chains
+------
+
+There are 16 chains, four in each group. Chain c of group g runs from
+``scan_in[4g+c]`` through slice 2g and then slice 2g + 1 to
+``scan_out[4g+c]``, and the chains of group 0 take the top's flops behind
+slice 1. No chain crosses a group, so no lockup latch is needed. The map of
+every chain, with its group, phase, length and inversions, is written by
+``make handoff`` (see Chain map). In the layouts at the frozen outline the
+chains hold these flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - chains
+     - per slice
+     - top
+     - length
+   * - 0 to 2
+     - 1,838
+     - 1,540
+     - 5,216
+   * - 3
+     - 1,839
+     - 1,541
+     - 5,219
+   * - 4g to 4g + 2, g = 1 to 3
+     - 1,838
+     -
+     - 3,676
+   * - 4g + 3, g = 1 to 3
+     - 1,839
+     -
+     - 3,678
+
+Chain 3 inverts between ``scan_in[3]`` and ``scan_out[3]``, and the other
+chains do not.
+
+Flops outside the chains
+------------------------
+
+Every flop of the slices is on a chain. Eighteen flops of the top are not,
+and stay plain flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - flops
+     - count
+     - reason
+   * - ``u_scan_phase`` (``q0``, ``q1``)
+     - 2
+     - the phase generator runs the shift itself
+   * - ``u_scan_enable`` (``west_scan_en``, ``group_stage[0]`` to ``[3]``)
+     - 5
+     - the scan-enable registers run the shift themselves
+   * - both stages of ``u_core_reset_sync``, ``u_host_reset_sync`` and
+       ``u_host_reset_core_sync``
+     - 6
+     - the reset inputs stay asynchronous in the scan modes
+   * - ``first_stage`` of ``u_core_ready_sync`` and of the request and
+       acknowledge synchronizers of ``u_key_cdc`` and ``u_counter_cdc``
+     - 5
+     - the first stage of a synchronizer must feed its second stage and
+       nothing else, in every mode
+
+The pattern generator must take these flops as non-scan state. The second
+stages of the data synchronizers are on the chains.
+
+Power
+=====
+
+Bumps and rails
+---------------
+
+Power reaches the block from a bump array of 50 um pitch over the whole
+strip, with VDD and VSS in alternate columns. The chip's bumps must land on the
+block's M9 straps, and its grid may meet the block on M9 or on M8, both of
+which are pins of the block's abstract. Positions are given from the block's
+lower left corner, for the layouts at the frozen outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 66
+
+   * - layer
+     - direction
+     - width
+     - straps
+   * - M9
+     - vertical
+     - 1.8 um
+     - two straps under each bump column, at x = 50k + 23.26 and
+       50k + 27.26 um (k = 0 to 25), VSS in even columns and VDD in odd ones
+   * - M8
+     - horizontal
+     - 1.6 um
+     - along the whole strip, VSS at y = 6.16 + 10.8j um (20 straps) and VDD
+       at y = 11.56 + 10.8j um (19 straps)
+   * - M7
+     - vertical
+     - 0.6 um
+     - over the whole strip at a pitch of 7.2 um for each rail, crossing the
+       slices' M6 supply straps, not a pin
+   * - M6 and below
+     -
+     -
+     - the slices' own grid and the rails of the top's rows
+
+Each bump column holds four bump points, at y = 25, 75, 125 and 175 um, where
+a 16 um pad covers the straps. The strip has 26 columns, so each rail has 52
+bump points. The abstract gives each bump point as a port of class BUMP on M9.
+
+Power and IR drop
+-----------------
+
+The limit on static IR drop is 3% of each rail at 1.25 times each mode's
+power, shared as 0.5% in the slice and 2.5% in the top, whose drops add.
+Functional power uses the activity of the testbench's workload run, and shift
+power assumes that half of the flops toggle in every 4 ns cycle. Each SRAM
+counts 3 mW when active and 0.5 mW in shift. IR drop covers the functional
+and shift modes. The capture mode has no IR results, because
+``make ir-drop`` does not run it.
+
+The figures below come from ``make ir-drop`` on the previous layouts (the
+608-row slice and the top of ``top_route_12``), not on the layouts at the
+frozen outline. The release run's figures replace them. Power is given in mW
+at the mode's own level, before the factor of 1.25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 14 18 22
+
+   * - mode
+     - slice, cells
+     - slice, five SRAMs
+     - slice
+     - top's own cells
+     - block, eight slices and top
+   * - functional
+     - 14.95
+     - 15.00
+     - 29.95
+     - 16.42
+     - 255.99
+   * - shift
+     - 9.90
+     - 2.50
+     - 12.40
+     - 7.65, estimated from the slice's power per um2
+     - 106.83
+   * - capture
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
+The drops below are those of the worse rail (VDD) at 1.25 times the power
+above, as a share of the 0.7 V supply, on the same previous layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - mode
+     - slice (limit 0.5%)
+     - top (limit 2.5%)
+     - sum (limit 3%)
+     - result
+   * - functional
+     - 0.36%
+     - 1.93%
+     - 2.29%
+     - pass
+   * - shift
+     - 0.09%
+     - 0.90%
+     - 0.99%
+     - pass
+
+Estimates
+=========
+
+The kit's SRAMs are placeholders. Each slice holds four ``fakeram_256x128``
+banks (16.72 x 84.0 um) and one ``fakeram7_64x256`` key RAM
+(33.25 x 46.8 um), 40 macros in the block. These figures rest on them and are
+estimates:
+
+* Timing. The SRAMs' Liberty models are characterized at one typical
+  condition (0.7 V, 25 C) and used at every corner. The slice's constraints
+  derate their cell delays by 10% early and late, twice the 5% of every other
+  cell, as the sign-off requires of instances that have only a typical view.
+  Every path that starts or ends at an SRAM rests on these models, and so do
+  the timing views that include such paths. Among them are the slice's views,
+  whose beat data inputs write the banks.
+* Power. The SRAMs' power is assumed, 3 mW each when active and 0.5 mW in
+  shift (120 mW and 20 mW for all 40), so every power and IR figure above is
+  an estimate. The top's shift power in the table above is a further estimate.
+* Layout. The kit has no layout of the SRAMs, so they are empty cells in the
+  GDS, and the layout used only their abstracts (outline, pins and
+  obstructions).
+  Real macros of the same outline and pins take their place in the chip, and
+  timing, power and IR drop must then be run again with their views.
 
 Hand-off views
 ==============
@@ -353,53 +934,3 @@ followed by one line for each flop in shift order, the first nearest
 The chain's ``inversion`` is 1 where ``scan_out`` shows the inverse of the bit
 applied at ``scan_in``. At the slice the group is ``-`` and the phase is its
 ``clk``.
-
-IR drop covers the functional and shift modes. The capture mode has no IR
-results, because ``make ir-drop`` does not run it.
-
-Timing views that include SRAM paths rest on the kit's typical-only SRAM models
-and are estimates.
-
-Power
-=====
-
-The limit on static IR drop is 3% of each rail at 1.25 times each mode's
-power, shared as 0.5% in the slice and 2.5% in the top. Power is taken from
-the final netlists with parasitics. Functional power uses the activity of the
-testbench's workload run, and shift power assumes that half of the flops
-toggle. The figures below are not yet measured. The only figures given are
-the assumed SRAM power of the functional and shift modes, at 3 mW per macro
-when active and 0.5 mW in shift.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 14 16 12 15 15
-
-   * - mode
-     - logic, eight slices (mW)
-     - logic, top (mW)
-     - SRAMs, 40 (mW)
-     - total (mW)
-     - IR drop, slice
-     - IR drop, top
-   * - functional
-     - not yet measured
-     - not yet measured
-     - 120, assumed
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - shift
-     - not yet measured
-     - not yet measured
-     - 20, assumed
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - capture
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
