@@ -84,9 +84,7 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=core_reset_command",
-      "+test=both_resets",
-      "+test=command_reset_edge",
-      "+test=rewrite_full"
+      "+test=both_resets"
     ]
   },
   "spec": "doc/spec.rst",

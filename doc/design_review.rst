@@ -195,7 +195,7 @@ make target.
      - Made. The register block hands the data-phase write to the handshake
        without the reset mask, since the request register already gives the
        core reset priority, and the lost flag then sees it.
-     - ``command_reset_edge`` (core reset 0 to 11 ``hclk`` cycles ahead of
+     - ``core_reset_command``, second part (core reset 0 to 11 ``hclk`` cycles ahead of
        the write, and ``hresetn`` 0 to 7 cycles ahead of it). It failed with
        the writes 3 and 4 cycles after ``rst_core_n`` falls before the fix,
        and passes with it.
@@ -223,7 +223,7 @@ make target.
        gives. A cancel frame is the next word offered after the last word of
        the frame it cancels, no later than the second cycle after that word
        is taken.
-     - ``rewrite_full`` (release of a held last word swept over 14 cycles
+     - ``rewrite``, second part (release of a held last word swept over 14 cycles
        around the probe, 9 cancel frames, the latest 2 cycles after the last
        word). The four live slots that the case needs follow from its
        sequence, and the bench, which sees only the ports, does not check
@@ -240,6 +240,6 @@ make target.
      - Not made. The interface is to bound the rewrite point from above by a
        beat of the new copy that can only be taken after its header has left
        the queue head, which a copy of five beats or fewer does not have.
-     - ``rewrite_full`` prints the word after which the one-beat copy stops
+     - ``rewrite`` prints the word after which the one-beat copy stops
        the frame. No run checks a corrected bound until the interface gives
        one.

@@ -871,7 +871,7 @@ is checked against the test vector above. The ordering models described in
 Ordering models were checked before the slot RTL, and each of their
 counterexamples is a testbench case. The self-checking top-level testbench
 ``xwb_tb`` is written from this specification and the interface. It has
-fourteen runs, each chosen by its plusargs name (``+test=NAME``):
+twelve runs, each chosen by its plusargs name (``+test=NAME``):
 
 .. list-table::
    :header-rows: 1
@@ -893,7 +893,10 @@ fourteen runs, each chosen by its plusargs name (``+test=NAME``):
        cycles
    * - ``rewrite``
      - a rewrite in each slot state, during a held offer, behind admission and
-       on another channel, and the sequences of the ordering models
+       on another channel, and the sequences of the ordering models; then
+       probes that meet a frame near its end and its re-send while all four
+       slots are live, the time from a last word to its cancel frame, and a
+       one-beat copy of a flowing frame
    * - ``rewrite_last``
      - the release of a held last word swept around the probe, the release of
        word 1022 swept across the load of the last word, short and long new
@@ -913,23 +916,18 @@ fourteen runs, each chosen by its plusargs name (``+test=NAME``):
      - ``hresetn`` alone in each cycle of a key command, traffic across it, an
        AHB-Lite access in the first cycle after
    * - ``core_reset_command``
-     - ``rst_core_n`` alone in each cycle of a key command, ``CMD_LOST``
+     - ``rst_core_n`` alone in each cycle of a key command, ``CMD_LOST``; then
+       a ``KEY_CMD`` write in each ``hclk`` cycle around the start of a core
+       reset, where a write that is taken must set ``CMD_LOST``, and around
+       the start of ``hresetn``, where it is carried out once or not at all
    * - ``both_resets``
      - both resets together at their minimum lengths, a key command across
        them, then a capture in scan mode in which each group's channel ports
        and ``s_axis_tready`` may change only at rising edges of their own
        phase
-   * - ``command_reset_edge``
-     - a ``KEY_CMD`` write in each ``hclk`` cycle around the start of a core
-       reset, where a write that is taken must set ``CMD_LOST``, and around
-       the start of ``hresetn``, where it is carried out once or not at all
-   * - ``rewrite_full``
-     - probes that meet a frame near its end and its re-send while all four
-       slots are live, the time from a last word to its cancel frame, and a
-       one-beat copy of a flowing frame
 
-``make bench`` runs all fourteen, and a run passes only when its last line is
-``BENCH PASS``. The sign-off command runs the same fourteen runs, measures the
+``make bench`` runs all twelve, and a run passes only when its last line is
+``BENCH PASS``. The sign-off command runs the same twelve runs, measures the
 line and branch coverage of the RTL over all of them, and draws mutants of
 the RTL that the runs must catch. A bench of the phase generator alone
 (``make bench-phase``) loads ``scan_ph_reset`` for one edge in each state of

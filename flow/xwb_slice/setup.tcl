@@ -76,8 +76,9 @@ set hold_options {}
 # arrival, while at the top the early and late derates on the tree up to the slice's clock pin
 # open a gap that the top's port buffer only partly covers. The layout pads the channel paths
 # for an input that comes this much earlier and outputs that must hold this much longer than the
-# budgets say. A pad of 50 ps left 35 to 55 ps of hold at FF on every ch_ready at the top.
-set channel_hold_margin 15
+# budgets say. A pad of 50 ps left 35 to 55 ps of hold at FF on every ch_ready at the top, and
+# one of 15 ps left -0.8 ps at ch7_ready in flat timing at FF.
+set channel_hold_margin 25
 proc adjust_constraints {} {
   set outside [at_mean_arrival clk]
   set margin [expr {-$::channel_hold_margin}]
