@@ -106,4 +106,76 @@ The flat miss is on ``s_axis_tlast`` into the ingress queue, whose budget
 flat timing counts from the mean of both levels' registers, 8 ps after the
 top's own. The fix stage of the top now aims at 25 ps of setup, which on a
 trial of the same database changed ten cells to LVT and left every end above
-it, with hold at +14.8 ps. The release run rebuilds both levels with it.
+it, with hold at +14.8 ps.
+
+Closing run, first start
+------------------------
+
+The first ``make signoff`` from a clean checkout (commit ``cc1b2a1``) passed
+the slice's whole sign-off and stopped in the top's::
+
+    SIGNOFF PASS xwb_slice: 27 passed
+    FAIL  design       fail bench/runs: 14 runs (at most 12)
+
+Two checks of the design review had come in as runs of their own. They now
+run inside ``core_reset_command`` and ``rewrite``. The layouts of that start
+had the register block's fix of row S5, which the trials above lacked, and
+flat timing of them read hold at FF -0.8 ps from ``ch7_ready`` into slice 7's
+serializer. Slices 0, 1, 6 and 7 lie about 20 ps after the block's mean, so
+the channel pad of 15 ps was too small for them. It is 25 ps in the closing
+run.
+
+Closing run
+-----------
+
+The second ``make signoff`` from a clean checkout (commit ``94e56c3``) rebuilt
+both levels. The slice's whole sign-off ended in SIGNOFF PASS (setup
++30.2 ps at SS, hold +7.3 ps at FF), and so did a run of the same layout with the release bars.
+The top's whole sign-off missed hold at FF in the scan modes::
+
+    FAIL  slack        fail hold/shift/FF: -0.009683 ns, u_key_cdc.acknowledge to
+                       u_key_cdc.u_acknowledge_sync.first_stage; 120 of 21069 endpoints miss
+                       fail hold/capture/FF: the same
+
+The 120 ends lie between the core-side clock muxes and ``u_hclk_mux``, which
+all pass ``scan_ph0`` in the scan modes: 112 are ``u_counter_cdc.host_count``,
+the others three synchronizer first stages, four ``host_changed`` and one
+trunk register. The router read every one of them at +14.8 ps or more. Flat
+timing, which extracts the top as sign-off does, reproduces the miss at
+-10 ps. On the path read, the capture clock reaches ``u_hclk_mux`` through two
+BUFx4 leaves of ``scan_phase[0]``'s tree that take 57.6 ps at 24.4 fF and
+54.7 ps at 5.5 fF, later than the router's extraction gives. The miss stands
+in ``signoff/pending``. The fix stage has to time the routed top with
+sign-off's extraction before it pads these ends, and the phase tree toward
+the bus clock's mux needs stronger leaves.
+
+Figures of the closing run's layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack of the whole sign-off runs, in ps:
+
+=======  ======  ===========  ==========  =========  ========
+mode     corner  slice setup  slice hold  top setup  top hold
+=======  ======  ===========  ==========  =========  ========
+func     SS      +30.2        +24.9       +15.7      +29.2
+func     TT      +126.8       +17.2       +144.2     +17.8
+func     FF      +163.5       +7.3        +210.5     +12.1
+shift    SS      +1986.3      +24.9       +87.3      +30.8
+shift    TT      +2087.6      +17.2       +284.1     +13.8
+shift    FF      +2143.8      +7.3        +303.3     -9.7
+=======  ======  ===========  ==========  =========  ========
+
+Capture mode gave the same figures as shift mode. Flat timing of the same
+layouts (``make flat-timing``, run beside the closing run at its commit):
+
+=======  ======  ==========  ==========
+mode     corner  setup (ps)  hold (ps)
+=======  ======  ==========  ==========
+func     slow    +10         +29
+func     fast    +208        +7
+shift    slow    +87         +29
+shift    fast    +303        -10
+=======  ======  ==========  ==========
+
+The router's view of the top before sign-off was setup +22.4 ps and hold
++14.8 ps in every mode, with hold buffers at 6.6% of the cell area.

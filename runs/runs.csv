@@ -39,3 +39,14 @@ flat_final_shift_fast,2026-12-26,d09f3a3,xwb_top,flat,0.271,0.000,0.000,,,,
 flat_final_capture_slow,2026-12-26,d09f3a3,xwb_top,flat,0.108,0.000,0.008,,,,
 flat_final_capture_fast,2026-12-26,d09f3a3,xwb_top,flat,0.271,0.000,0.000,,,,
 top_route_13,2026-12-26,97f7f30,xwb_top,signoff,0.000254,,0.000087,,0,3980.6,
+slice_frozen_01,2026-12-26,309d837,xwb_slice,signoff,0.022203,,0.006726,,0,5166.1,53.0
+top_route_14,2026-12-26,ae4d8e6,xwb_top,signoff_slack,0.012783,,-0.007266,,,3868.4,
+top_route_15,2026-12-26,ae4d8e6,xwb_top,7_fix,0.0156,,0.0150,,,3977.7,
+top_route_16,2026-12-26,8382614,xwb_top,signoff_slack,0.0083,,0.008971,,,3977.7,
+flat_16_func_slow,2026-12-26,8382614,xwb_top,flat,-0.001,,0.028,,,,
+closing_slice,2026-12-26,94e56c3,xwb_slice,signoff,0.030203,,0.007304,,0,5139.7,52.9
+closing_top,2026-12-26,94e56c3,xwb_top,signoff,0.015657,,-0.009683,,0,3900.7,
+closing_flat_func_slow,2026-12-26,94e56c3,xwb_top,flat,0.010,,0.029,,,,
+closing_flat_func_fast,2026-12-26,94e56c3,xwb_top,flat,0.208,,0.007,,,,
+closing_flat_shift_slow,2026-12-26,94e56c3,xwb_top,flat,0.087,,0.029,,,,
+closing_flat_shift_fast,2026-12-26,94e56c3,xwb_top,flat,0.303,,-0.010,,,,
