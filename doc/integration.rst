@@ -27,10 +27,14 @@ layer up to M9, so no chip signal can pass over it.
      - west edge
      - ``scan_clk`` and its phases
 
-The clock and scan figures below were measured on the layouts at the frozen
-outline (the 586-row slice and the top built on it). The release run rebuilds
-the same clock trees, because the flow is deterministic, so these figures
-stand for it.
+The clock and scan figures below were measured on the layout
+``top_route_16`` at the frozen outline (the 586-row slice and the top built on
+it). The layouts of the closing run differ from it in the top's netlist (the
+register block's fix of design review row S5) and in the slice's pad on the
+channel ports, so their trees differ too. On the closing run's layouts flat
+timing gives ``clk_core`` a mean latency of 653.6 ps at SS (627.7 to 682.8 ps)
+and 406.9 ps at FF (383.5 to 424.2 ps), and ``hclk`` 410.6 ps at SS and
+256.0 ps at FF. The table below is of ``top_route_16``.
 
 Clocks
 ======
