@@ -693,10 +693,10 @@ counts 3 mW when active and 0.5 mW in shift. IR drop covers the functional
 and shift modes. The capture mode has no IR results, because
 ``make ir-drop`` does not run it.
 
-The figures below come from ``make ir-drop`` on the previous layouts (the
-608-row slice and the top of ``top_route_12``), not on the layouts at the
-frozen outline. The release run's figures replace them. Power is given in mW
-at the mode's own level, before the factor of 1.25.
+The figures below come from ``make ir-drop`` on the layouts of the closing
+run, with the functional power of each level taken from the workload activity
+of its sign-off run. Power is given in mW at the mode's own level, before the
+factor of 1.25.
 
 .. list-table::
    :header-rows: 1
@@ -709,17 +709,17 @@ at the mode's own level, before the factor of 1.25.
      - top's own cells
      - block, eight slices and top
    * - functional
-     - 14.95
+     - 15.23
      - 15.00
-     - 29.95
-     - 16.42
-     - 255.99
+     - 30.23
+     - 16.02
+     - 257.89
    * - shift
-     - 9.90
+     - 11.59
      - 2.50
-     - 12.40
-     - 7.65, estimated from the slice's power per um2
-     - 106.83
+     - 14.09
+     - 9.59
+     - 122.33
    * - capture
      - not run
      - not run
@@ -727,8 +727,8 @@ at the mode's own level, before the factor of 1.25.
      - not run
      - not run
 
-The drops below are those of the worse rail (VDD) at 1.25 times the power
-above, as a share of the 0.7 V supply, on the same previous layouts.
+The drops below are those of the worse rail
+(VDD) at 1.25 times the power above, as a share of the 0.7 V supply.
 
 .. list-table::
    :header-rows: 1
@@ -740,15 +740,19 @@ above, as a share of the 0.7 V supply, on the same previous layouts.
      - sum (limit 3%)
      - result
    * - functional
-     - 0.36%
-     - 1.93%
-     - 2.29%
+     - 0.29%
+     - 2.03%
+     - 2.32%
      - pass
    * - shift
-     - 0.09%
-     - 0.90%
-     - 0.99%
+     - 0.10%
+     - 0.95%
+     - 1.06%
      - pass
+
+The worst nodes are at the supply pins of slices 2 and 3 in the top (VDD at
+423.58, 88.00 um, VSS at 584.14, 87.61 um) and near the slice's clock leaf
+buffers below its banks.
 
 Estimates
 =========
