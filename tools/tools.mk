@@ -31,6 +31,12 @@ synth-top:
 	grep -h 'FLOW-04[0-2]' $(TOP_SYNTH)/synth.log
 	cat $(TOP_SYNTH)/thresholds.txt
 
+# the layouts' netlists follow the RTL and the synthesis script
+$(SLICE_SYNTH)/synth.v: $(RTL_FILES) tools/synth.tcl
+	$(MAKE) --no-print-directory synth-slice
+$(TOP_SYNTH)/synth.v: $(RTL_FILES) tools/synth.tcl
+	$(MAKE) --no-print-directory synth-top
+
 # the checker refuses links and inputs in its own folder, so it runs in the real
 # build folder with its inputs copied one level below
 EQUIV_RUN = $(realpath $(SYNTH_DIR))/equiv_slice
