@@ -179,3 +179,10 @@ shift    fast    +303        -10
 
 The router's view of the top before sign-off was setup +22.4 ps and hold
 +14.8 ps in every mode, with hold buffers at 6.6% of the cell area.
+
+A trial after the closing run built the top's tree without BUFx4 leaves,
+since the paths of the scan-mode miss pass two of them. Flat timing of that
+layout read hold at FF in shift mode at 0 ps (from -10 ps), but functional
+hold at FF fell to -9 ps (``u_dispatch.bus_data[51]`` into branch 4), and
+the router's hold after its repair stayed at +2.6 ps with hold buffers at
+8.4% of the top's cell area. It was not taken.
