@@ -182,7 +182,15 @@ $(TOP_LAYOUT)/5_route.odb: flow/xwb_top/route.tcl $(TOP_LAYOUT)/4_groute.odb $(T
 $(TOP_LAYOUT)/6_eco.odb: flow/xwb_top/eco.tcl $(TOP_LAYOUT)/5_route.odb $(TOP_SETUP)
 	$(call run_layout,$<,$(@D)/6_eco.log)
 
-$(TOP_LAYOUT)/7_fix.odb: flow/xwb_top/fix.tcl $(TOP_LAYOUT)/6_eco.odb $(TOP_SETUP)
+# sign-off's extraction of the routed top, which the fix stage pads hold on
+$(TOP_LAYOUT)/6_eco.spef: flow/xwb_top/extract.tcl $(TOP_LAYOUT)/6_eco.odb $(SLICE_LEF)
+	SLICE_LEF=$(SLICE_LEF) EXTRACT_DEF=$(TOP_LAYOUT)/6_eco.def EXTRACT_SPEF=$@.tmp \
+	  openroad -no_init -threads $(THREADS) -exit $< > $(@D)/6_eco_extract.log 2>&1 \
+	  || (tail -20 $(@D)/6_eco_extract.log; false)
+	mv $@.tmp $@
+
+$(TOP_LAYOUT)/7_fix.odb: export FIX_SPEF = $(TOP_LAYOUT)/6_eco.spef
+$(TOP_LAYOUT)/7_fix.odb: flow/xwb_top/fix.tcl $(TOP_LAYOUT)/6_eco.odb $(TOP_LAYOUT)/6_eco.spef $(TOP_SETUP)
 	$(call run_layout,$<,$(@D)/7_fix.log)
 
 $(TOP_LAYOUT)/final.odb: export FINISH_FROM = $(TOP_FINISH_FROM)

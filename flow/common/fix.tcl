@@ -9,6 +9,12 @@ if {[info exists test_modes]} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_signoff_parts -noise_cures 0
 extract_parasitics -for_timing
+# Where the level gives parasitics from sign-off's extractor, they take the place of the
+# router's for every net that they hold, and the hold pass below works on them.
+set fix_parasitics [expr {[info exists ::env(FIX_SPEF)] ? $::env(FIX_SPEF) : ""}]
+if {$fix_parasitics ne ""} {
+  read_spef $fix_parasitics
+}
 
 # last misses, found by query
 # Each end whose functional setup at the slow corner is below the aim gets the cells of its
@@ -105,6 +111,83 @@ puts [format "eco: %d cells changed, %d changes taken back" $kept $refused]
 set left [llength [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_aim -group_path_count 1000 -endpoint_path_count 1]]
 puts [format "eco: %d ends stay below the setup aim of %.1f ps, worst hold %.1f ps against an aim of %.1f ps" \
   $left $eco_setup_aim [worst_hold] $eco_hold_aim]
+
+# Hold on sign-off's parasitics: each end below the hold aim in any mode and corner gets a
+# buffer before its pin, up to three, as long as its setup in every mode and corner stays above
+# the setup margin. The new cells are legalized and their nets routed; the rest of the routing
+# stands.
+proc hold_ends {aim} {
+  set ends {}
+  foreach scene $::hold_scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $aim \
+                    -group_path_count 5000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+        dict set ends $name $slack
+      }
+    }
+  }
+  return $ends
+}
+
+proc end_slack {name min_max} {
+  set worst 1e9
+  foreach scene $::hold_scenes {
+    foreach path [find_timing_paths -to [get_pins $name] -path_delay $min_max -scenes $scene] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+if {$fix_parasitics ne "" && [info exists fix_hold_aim]} {
+  set padded 0
+  set refused_ends {}
+  global_route -start_incremental
+
+  for {set round 0} {$round < 3} {incr round} {
+    set ends [hold_ends $fix_hold_aim]
+    puts [format "hold pass: round %d, %d ends below %.1f ps" $round [dict size $ends] $fix_hold_aim]
+    set progress 0
+    dict for {name slack} $ends {
+      if {$name in $refused_ends || [llength [get_pins -quiet $name]] != 1} {
+        continue
+      }
+      set setup_before [end_slack $name max]
+      set buffer [insert_buffer -buffer_cell $fix_hold_buffer -load_pins [get_pins $name] \
+        -buffer_name hold_fix -net_name hold_fix_net]
+      set setup_after [end_slack $name max]
+      if {$setup_after < $eco_setup_margin && $setup_after < $setup_before} {
+        # Taken back by name; remove_buffers with no name would strip every buffer.
+        set buffer_name [get_full_name $buffer]
+        if {[llength [get_cells -quiet $buffer_name]] != 1} {
+          fail_stage "hold pass: buffer $buffer_name not found to take back"
+        }
+        remove_buffers [list $buffer_name]
+        lappend refused_ends $name
+        puts [format "hold pass: %s at %.1f ps hold keeps no buffer, setup would be %.1f ps" $name $slack $setup_after]
+        continue
+      }
+      incr padded
+      incr progress
+    }
+    if {$progress == 0} {
+      break
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  set markers [finish_route]
+  if {$markers > 0} {
+    fail_stage "$markers router violations are left after the hold pass"
+  }
+  set left [hold_ends $fix_hold_aim]
+  puts [format "hold pass: %d buffers, %d ends refused, %d ends stay below %.1f ps, worst hold %.1f ps" \
+    $padded [llength $refused_ends] [dict size $left] $fix_hold_aim [worst_hold]]
+}
 
 report_corners
 report_shares
