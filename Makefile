@@ -28,7 +28,9 @@ clean:
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# every level from synthesis to GDS, the sign-off command at each level, and the own checks
+# every level from synthesis to GDS, the sign-off command at each level, and the own checks;
+# RELEASE=1 gives both sign-offs the release bars
+RELEASE ?= 0
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) RELEASE=$(RELEASE) scripts/signoff.sh
