@@ -114,7 +114,7 @@ puts [format "eco: %d ends stay below the setup aim of %.1f ps, worst hold %.1f 
 
 # Hold on sign-off's parasitics: each end below the hold aim in any mode and corner gets a
 # buffer before its pin, up to three, as long as its setup in every mode and corner stays above
-# the setup margin. The new cells are legalized and their nets routed; the rest of the routing
+# the level's floor. The new cells are legalized and their nets routed; the rest of the routing
 # stands.
 proc hold_ends {aim} {
   set ends {}
@@ -159,7 +159,7 @@ if {$fix_parasitics ne "" && [info exists fix_hold_aim]} {
       set buffer [insert_buffer -buffer_cell $fix_hold_buffer -load_pins [get_pins $name] \
         -buffer_name hold_fix -net_name hold_fix_net]
       set setup_after [end_slack $name max]
-      if {$setup_after < $eco_setup_margin && $setup_after < $setup_before} {
+      if {$setup_after < $fix_hold_setup_floor && $setup_after < $setup_before} {
         # Taken back by name; remove_buffers with no name would strip every buffer.
         set buffer_name [get_full_name $buffer]
         if {[llength [get_cells -quiet $buffer_name]] != 1} {

@@ -92,7 +92,10 @@ set eco_setup_aim 25.0
 set eco_hold_aim 15.0
 set eco_rounds 12
 set eco_path_count 200
-set eco_setup_margin 10
+# The routed repair aims at the same 25 ps: on the layout built with 10 it ended at +11.8 ps in
+# the router's view, sign-off read +3.0 ps and flat timing -8 ps on s_axis_tvalid into
+# u_ingress_queue.count[1].
+set eco_setup_margin 25
 
 # The port budgets count from the mean arrival, and the early and late derates on the long tree
 # open a gap at the ingress and bus inputs that hold repair fills; it needs more than the
