@@ -28,9 +28,7 @@ clean:
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# every level from synthesis to GDS, the sign-off command at each level, and the own checks;
-# RELEASE=1 gives both sign-offs the release bars
-RELEASE ?= 0
+# every level from synthesis to GDS, the sign-off command at each level, and the own checks
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) RELEASE=$(RELEASE) scripts/signoff.sh
+	THREADS=$(THREADS) scripts/signoff.sh

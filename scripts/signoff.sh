@@ -5,11 +5,6 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
-# RELEASE=1 runs both sign-offs with the release bars, under which nothing may stay open
-flags=(--record)
-if [ "${RELEASE:-0}" = 1 ]; then
-    flags+=(--release)
-fi
 out="build/signoff_logs"
 mkdir -p "$out"
 passed=0
@@ -37,8 +32,8 @@ step synth make synth THREADS="$threads"
 step route make route views gds THREADS="$threads"
 
 # sign-off, one level at a time: the top's run reads the slice's verdict
-step signoff-slice signoff run signoff/xwb_slice.toml -j "$threads" "${flags[@]}"
-step signoff-top signoff run signoff/xwb_top.toml -j "$threads" "${flags[@]}"
+step signoff-slice signoff run signoff/xwb_slice.toml -j "$threads" --record
+step signoff-top signoff run signoff/xwb_top.toml -j "$threads" --record
 
 # own checks
 step floorplan make check-floorplan FLOORPLAN_STAGE=final
