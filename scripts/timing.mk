@@ -9,6 +9,7 @@ PHASE_OFFSET_LIMIT ?= 0.100
 CHECK_TIMEOUT ?= 1800
 
 .PHONY: flat-inputs flat-timing flat-timing-table flat-timing-bad clock-skew clock-skew-table clock-skew-bad
+.PHONY: clock-latency clock-latency-table
 
 # The layouts may be rewritten by a later run, so the sessions read copies. The layout files are
 # not prerequisites, because the flow's rules would then rebuild a layout whose scripts changed.
@@ -93,6 +94,13 @@ clock-skew: flat-inputs
 clock-skew-table: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status)
 	@python3 scripts/clock_skew.py --skew-limit $(SKEW_LIMIT) --offset-limit $(PHASE_OFFSET_LIMIT) \
 	  $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).arrivals)
+
+# latency per clock and mode at SS and FF, the table of the integration notes
+clock-latency: flat-inputs
+	@$(MAKE) --no-print-directory clock-latency-table
+
+clock-latency-table: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status)
+	@python3 scripts/clock_latency.py $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).arrivals)
 
 # A 1 ps skew limit on the layout's arrivals must fail every group. So must copies of the slow
 # arrivals with one top register 150 ps late, one register of u_slice2 on scan_ph2 and scan_ph2
