@@ -100,5 +100,10 @@ shift    slow    +25         +23         clean
 shift    fast    +297        +7          clean
 =======  ======  ==========  ==========  ===========
 
-(capture equals shift.) The pending rows of the top's slack and of flat
-timing were removed for the closing run of this commit.
+(capture equals shift.) Sign-off's slack check of L3::
+
+    figures: period_ns=0.8333 setup_slack_ns=0.021033 hold_slack_ns=0.009626
+
+The pending rows of the top's slack and of flat timing were removed for the
+closing run. That run, from a clean checkout of ``11868f6``, rebuilt both
+levels into the same final DEF files as L3 (equal checksums).
