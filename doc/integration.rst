@@ -27,14 +27,9 @@ layer up to M9, so no chip signal can pass over it.
      - west edge
      - ``scan_clk`` and its phases
 
-The clock and scan figures below were measured on the layout
-``top_route_16`` at the frozen outline (the 586-row slice and the top built on
-it). The layouts of the closing run differ from it in the top's netlist (the
-register block's fix of design review row S5) and in the slice's pad on the
-channel ports, so their trees differ too. On the closing run's layouts flat
-timing gives ``clk_core`` a mean latency of 653.6 ps at SS (627.7 to 682.8 ps)
-and 406.9 ps at FF (383.5 to 424.2 ps), and ``hclk`` 410.6 ps at SS and
-256.0 ps at FF. The table below is of ``top_route_16``.
+The clock and scan figures below come from flat timing of the layouts of the
+closing run (``make signoff`` from a clean checkout of commit ``11868f6``),
+read with ``make clock-latency`` and ``make clock-skew``.
 
 Clocks
 ======
@@ -90,8 +85,8 @@ block's clock pin. Each register's arrival is taken midway between its early
 and late arrival under 5% OCV. A scan phase is counted from the ``scan_clk``
 edge that raises it, so its latency includes the phase generator and the
 delay that the layout adds to each phase. The SRAMs' clock pins are not
-counted. The figures come from flat timing of the layouts at the frozen
-outline (``make flat-timing``), which timed both levels read flat with their
+counted. The figures come from flat timing of the closing run's layouts
+(``make flat-timing``), which timed both levels read flat with their
 extracted parasitics and each clock pin driven by a ``BUFx2_ASAP7_75t_R``.
 Flat timing runs at the slow (SS) and fast (FF) corners only, so no typical
 figure is given.
@@ -112,69 +107,69 @@ figure is given.
    * - ``clk_core``
      - functional
      - 64,515
-     - 603.5
-     - 579.6, 624.0
-     - 44.4
-     - 378.7
-     - 349.5, 396.5
-     - 47.0
+     - 645.5
+     - 626.5, 666.8
+     - 40.2
+     - 402.3
+     - 380.2, 417.7
+     - 37.5
    * - ``hclk``
      - functional
      - 481
-     - 486.6
-     - 483.7, 500.1
-     - 16.4
-     - 286.6
-     - 282.3, 301.6
-     - 19.3
+     - 426.6
+     - 422.2, 430.4
+     - 8.1
+     - 262.0
+     - 259.2, 275.3
+     - 16.1
    * - ``scan_clk``
      - every mode
      - 2
-     - 90.7
-     - 90.7, 90.7
+     - 153.8
+     - 153.8, 153.8
      - 0.0
-     - 55.5
-     - 55.5, 55.5
+     - 80.2
+     - 80.2, 80.2
      - 0.0
    * - ``scan_ph0``
      - shift, capture
      - 20,879
-     - 1,083.1
-     - 1,037.5, 1,100.1
-     - 62.6
-     - 659.0
-     - 613.3, 676.4
-     - 63.1
+     - 1,082.6
+     - 1,068.6, 1,106.3
+     - 37.7
+     - 654.6
+     - 633.3, 670.1
+     - 36.9
    * - ``scan_ph1``
      - shift, capture
      - 14,707
-     - 1,085.8
-     - 1,080.2, 1,119.3
-     - 39.2
-     - 679.8
-     - 670.5, 687.4
-     - 16.9
+     - 1,138.0
+     - 1,131.8, 1,174.1
+     - 42.2
+     - 698.0
+     - 689.0, 705.8
+     - 16.8
    * - ``scan_ph2``
      - shift, capture
      - 14,707
-     - 1,059.5
-     - 1,053.4, 1,076.9
-     - 23.4
-     - 639.3
-     - 616.3, 647.2
-     - 30.9
+     - 1,108.5
+     - 1,102.8, 1,120.9
+     - 18.1
+     - 665.0
+     - 639.7, 672.3
+     - 32.6
    * - ``scan_ph3``
      - shift, capture
      - 14,708
-     - 1,095.7
-     - 1,076.3, 1,105.3
-     - 29.0
-     - 698.9
-     - 636.8, 708.6
-     - 71.9
+     - 1,145.2
+     - 1,138.8, 1,161.3
+     - 22.5
+     - 715.3
+     - 669.5, 723.0
+     - 53.5
 
 ``clk_core`` reaches 58,824 registers in the slices and 5,691 in the top.
-The two means differ by 9.1 ps at SS and 7.6 ps at FF, with the slices later,
+The two means differ by 8.0 ps at SS and 7.5 ps at FF, with the slices later,
 so both levels are clocked around one mean arrival. ``scan_clk`` clocks only
 the two flops of the phase generator. In functional mode the phases reach only
 the scan-enable registers, and their figures are not given.
@@ -200,25 +195,25 @@ arrivals.
      - shift and capture, SS
      - shift and capture, FF
    * - 0
-     - 41
-     - 43
-     - 63
-     - 63
+     - 40
+     - 37
+     - 38
+     - 37
    * - 1
-     - 13
-     - 16
-     - 39
+     - 14
+     - 17
+     - 42
      - 17
    * - 2
      - 13
-     - 17
-     - 23
-     - 31
-   * - 3
+     - 16
      - 18
-     - 21
-     - 29
-     - 72
+     - 33
+   * - 3
+     - 15
+     - 16
+     - 23
+     - 54
 
 In the scan modes each phase group must be clocked 1.0 ns after the one
 before, within 100 ps, measured between the groups' mean arrivals:
@@ -231,14 +226,14 @@ before, within 100 ps, measured between the groups' mean arrivals:
      - SS (ns)
      - FF (ns)
    * - ``scan_ph0`` to ``scan_ph1``
-     - 1.003
-     - 1.021
+     - 1.055
+     - 1.043
    * - ``scan_ph1`` to ``scan_ph2``
-     - 0.974
-     - 0.960
+     - 0.970
+     - 0.967
    * - ``scan_ph2`` to ``scan_ph3``
-     - 1.036
-     - 1.060
+     - 1.037
+     - 1.050
 
 Driving the clocks
 ------------------
