@@ -1,7 +1,7 @@
 Top: fix stage on sign-off's parasitics, and the muxes' phase arcs
 ==================================================================
 
-Runs of 2026-12-26 on layouts rebuilt from the commit before ``e9d259a``
+Runs of 2026-12-26 on layouts rebuilt with the fix stage of ``8d95470`` and the SDC of ``bb049ab``
 (trial L1) and from ``e9d259a`` with the fix stage of ``8d95470`` (trial L2).
 Each was timed by ``signoff run signoff/xwb_top.toml --only slack`` on a copy
 of its layouts.
