@@ -13,6 +13,15 @@ specification, and a row whose fix is not made says so. Bench runs are named
 by their plusargs name (``+test=NAME``), and the project's own checks by their
 make target.
 
+At release 1.0 (commit ``11868f6``) the bench runs and RTL assertions named
+below ran in both sign-offs of the closing run (``make signoff`` from a clean
+checkout), as did sign-off's ir, slack, size and crossings checks; its own
+checks ran ``check-floorplan``, ``check-scan``, ``check-cells``,
+``flat-timing``, ``clock-skew`` and ``ir-drop``. ``make bench-phase`` passed
+in a CI run of the same commit, and both ordering models (``make model``)
+passed on it (203,317 and 1,371,492 states). Row S8 stays without a check, as
+it says.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 31 8 31 25

@@ -707,14 +707,14 @@ factor of 1.25.
      - 15.23
      - 15.00
      - 30.23
-     - 16.02
-     - 257.89
+     - 16.41
+     - 258.28
    * - shift
      - 11.59
      - 2.50
      - 14.09
-     - 9.59
-     - 122.33
+     - 9.70
+     - 122.44
    * - capture
      - not run
      - not run

@@ -116,3 +116,22 @@ M8 straps and 52 bump points.
 Not checked: the LVS netlists were not run through LVS, the abstract was not
 placed in a chip, and IR drop has no results for the capture mode. The set
 was not made from the current layouts, whose clock muxes are single cells.
+
+Hand-off set of the closing run
+===============================
+
+The closing run (``make signoff`` from a clean checkout of ``11868f6``) ended
+with ``make handoff`` on its own layouts, in 768 s on ten threads::
+
+    model-check slow: pass, 1053 ports within 5 ps
+    model-check typical: pass, 1053 ports within 5 ps
+    model-check fast: pass, 1053 ports within 5 ps
+    handoff: 71 files in build/handoff, each from this run, listed in MANIFEST.txt
+    handoff: pass, build/handoff holds the views of build/pnr/xwb_slice and build/pnr/xwb_top
+
+The set takes 915 MB. Its manifest names the commit as
+``11868f67bc3449f77002d1a9dd699c253ee3e378-dirty``: the run's own sign-off
+with ``--record`` had rewritten ``runs/signoff.csv`` in that checkout before
+the hand-off step, and no other file differed. The chain maps give the slice
+four chains of 1,838 to 1,839 flops and the top 16 chains, the longest
+5,219 flops (chain 3, group 0).

@@ -56,3 +56,7 @@ flat_L2_func_slow,2026-12-26,8d95470,xwb_top,flat,-0.008,,0.029,,,,
 top_fix_L3,2026-12-26,f7a7de6,xwb_top,signoff_slack,0.021033,,0.009626,,,3946.4,
 closing2_slice,2026-12-26,11868f6,xwb_slice,signoff,0.030203,,0.007304,,0,5139.7,52.9
 closing2_top,2026-12-26,11868f6,xwb_top,signoff,0.021033,,0.009626,,0,3946.4,
+closing2_flat_func_slow,2026-12-26,11868f6,xwb_top,flat,0.009,,0.029,,,,
+closing2_flat_func_fast,2026-12-26,11868f6,xwb_top,flat,0.204,,0.007,,,,
+closing2_flat_shift_slow,2026-12-26,11868f6,xwb_top,flat,0.025,,0.023,,,,
+closing2_flat_shift_fast,2026-12-26,11868f6,xwb_top,flat,0.297,,0.007,,,,
