@@ -987,6 +987,15 @@ that runs the check on broken inputs, which it must fail. The sign-off command c
 each level. The findings of the design review and the run or check that
 covers each one are listed in Design review.
 
+Release
+=======
+
+Release 1.0 is commit ``11868f6``. One ``make signoff`` from a clean checkout
+of that commit rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS
+at the slice and at the top in all three modes, and every check of its own
+listed above passed; the sign-off of each level with the release bars then
+ran on the same layouts (see the README for the verdicts and figures).
+
 Documents
 =========
 
