@@ -28,6 +28,7 @@ step() {
 
 step model-test make model-test
 step bench-phase make bench-phase
+step bench-units make bench-units bench-unit-mutants THREADS="$threads"
 step bench-slice signoff run signoff/xwb_slice.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$out/bench_slice"
 step bench-top signoff run signoff/xwb_top.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$out/bench_top"
 step synth make synth THREADS="$threads"

@@ -6,7 +6,7 @@ TB_RTL := rtl/xwb_pkg.sv $(filter-out rtl/xwb_pkg.sv,$(sort $(wildcard rtl/*.sv)
 TB_FILES := $(TB_RTL) $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) tb/xwb_tb_pkg.sv tb/xwb_tb.sv
 TB_VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xwb_tb
 
-.PHONY: bench bench-build bench-four-state bench-phase
+.PHONY: bench bench-build bench-four-state bench-phase bench-units bench-unit-mutants
 
 # the phase generator alone, at its own ports
 TB_PHASE_BUILD := $(TB_BUILD)/phase
@@ -18,6 +18,32 @@ bench-phase:
 	$(TB_PHASE_BUILD)/obj_dir/Vxwb_scan_phase_tb > $(TB_PHASE_BUILD)/run.log 2>&1; \
 	  grep '^ERROR' $(TB_PHASE_BUILD)/run.log | head -5; grep -v '^- ' $(TB_PHASE_BUILD)/run.log | tail -1 | grep -q '^BENCH PASS$$' \
 	  && echo "bench-phase: BENCH PASS" || { echo "bench-phase: BENCH FAIL"; exit 1; }
+
+# the counters and the scan enables at their own ports; then the mutants that the design-level
+# benches leave alive in them, each of which the unit bench must fail
+TB_UNITS_BUILD := $(TB_BUILD)/units
+bench-units:
+	@mkdir -p $(TB_UNITS_BUILD)
+	@status=0; \
+	for unit in counter_cdc scan_enable; do \
+	  case $$unit in \
+	    counter_cdc) files="rtl/xwb_sync.sv rtl/xwb_clock_gate.sv rtl/xwb_counter_cdc.sv $(TB_CELLS)";; \
+	    scan_enable) files="rtl/xwb_scan_phase.sv rtl/xwb_scan_enable.sv";; \
+	  esac; \
+	  verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xwb_$${unit}_tb \
+	    --Mdir $(TB_UNITS_BUILD)/$$unit $$files tb/units/xwb_$${unit}_tb.sv > $(TB_UNITS_BUILD)/$$unit.build.log 2>&1 \
+	    || { tail -20 $(TB_UNITS_BUILD)/$$unit.build.log; echo "bench-units: $$unit: not built"; status=1; continue; }; \
+	  timeout 120 $(TB_UNITS_BUILD)/$$unit/Vxwb_$${unit}_tb > $(TB_UNITS_BUILD)/$$unit.log 2>&1; \
+	  grep '^ERROR' $(TB_UNITS_BUILD)/$$unit.log | head -5; \
+	  result=$$(grep -v '^- ' $(TB_UNITS_BUILD)/$$unit.log | tail -1); \
+	  echo "bench-units: $$unit: $$result"; \
+	  grep -q '^BENCH PASS$$' <<< "$$result" || status=1; \
+	done; \
+	exit $$status
+
+bench-unit-mutants:
+	mkdir -p $(TB_UNITS_BUILD)/mutants
+	THREADS=$(THREADS) python3 tb/units/mutants.py $(TB_UNITS_BUILD)/mutants
 
 bench-build: $(TB_BUILD)/obj_dir/Vxwb_tb
 
