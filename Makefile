@@ -11,6 +11,7 @@ help:
 
 include $(wildcard tools/*.mk)
 include $(wildcard model/model.mk)
+include $(wildcard proofs/proofs.mk)
 include $(wildcard tb/tb.mk)
 include $(wildcard flow/flow.mk)
 include $(wildcard scripts/scripts.mk)
