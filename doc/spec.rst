@@ -931,7 +931,14 @@ twelve runs, each chosen by its plusargs name (``+test=NAME``):
 line and branch coverage of the RTL over all of them, and draws mutants of
 the RTL that the runs must catch. A bench of the phase generator alone
 (``make bench-phase``) loads ``scan_ph_reset`` for one edge in each state of
-the counter and checks the phases it raises and the restart after it.
+the counter and checks the phases it raises and the restart after it. Two more
+unit benches run at their units' own ports (``make bench-units``): the counters
+with their copies in the ``hclk`` domain, counted at the ports and then
+preloaded below the carry into each bit and the wrap, with every copy checked
+within 32 ``hclk`` cycles; and the scan enables of the four groups behind the
+phase generator, compared in every cycle with the timing of the interface,
+section Scan enable, including one capture edge per group at E + g + 5 ns for
+``scan_en`` low across one ``scan_ph3`` edge, and held at 0 in functional mode.
 
 The RTL asserts the rules that the runs cannot see at the ports. In the
 slice these are the slot table's checks on headers and starts (a FREE slot

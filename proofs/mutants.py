@@ -369,6 +369,9 @@ def main():
             verdict = 'differs (%s)' % re.search(r'was asserted in frame \d+', log).group(0)
         else:
             verdict = 'no verdict (exit %s, %s)' % (status, log.strip().split('\n')[-1][:120])
+        times = re.findall(r'Time =\s+([0-9.]+) sec', log)
+        if times and not verdict.startswith('no verdict'):
+            verdict += ' in %.0f s' % float(times[-1])
         ok = verdict.split(' ')[0] == job['expect']
         failed += not ok
         print('%s: %s, %s expected: %s (%d clock gates as enables, %d register bits at 0, %d bits of the '
