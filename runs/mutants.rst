@@ -1,26 +1,28 @@
 Surviving mutants
 =================
 
-The mutant check of the last top sign-off left five survivors. A run of the
-slice's mutant check alone on the sources of commit ``fd78c3b``
-(``signoff run signoff/xwb_slice.toml --only mutants``) left two more. Each was
-traced to its cause in the RTL. None of the seven can be caught by a run of the
-testbench, so the bench is unchanged. Five change no port in any run that the
-top allows, one needs 2^29 dropped key commands, and one shows only in the scan
-chains, which the RTL does not have.
+The mutant checks of the closing run (commit ``11868f6``) left five survivors
+at the top (19, 24, 94, 100 and 109) and two at the slice (28 and 29), the same
+seven as the runs before it. Each was traced to its cause in the RTL, and each
+now has a test that catches it or a proof that the mutated RTL equals the
+original, except mutant 29, whose proofs stay undecided and which remains a
+survivor. The RTL and
+the design-level benches are unchanged, so the sign-off's own mutant check
+still counts all seven as survivors: it counts only runs of the design's bench.
 
 ========  ========  ======================================  ===================================  ==========================
 check     mutant    change                                  answer                               result
 ========  ========  ======================================  ===================================  ==========================
-top       19        ``snapshot_count[93]`` stuck at 0       none                                 survives
-top       24        ``group_stage[3]`` stuck at 0           ``check-scan-top-stuck``,            caught on the netlist,
-                                                            proof ``top24_func``                 equivalent in functional
-                                                                                                 mode, survives in the RTL
-top       94        ``lockout[3]`` not reset                proof ``top94``                      undecided
-top       100       grant in reset loads ``cipher_age[0]``  proofs ``top100``, ``top100_core``   undecided
-top       109       ``older[0][2]`` not reset               proofs ``top109``, ``top109_core``   undecided
-slice     28        ``is_draining[0]`` also decodes 6       proof ``slice28``                    equivalent
-slice     29        ``unread[1]`` stuck at 0                none                                 survives
+top       19        ``snapshot_count[93]`` stuck at 0       counter unit bench                   caught (``top19``)
+top       24        ``group_stage[3]`` stuck at 0           scan-enable unit bench;              caught (``top24``);
+                                                            ``check-scan-top-stuck``;            caught on the netlist;
+                                                            equivalence job ``top24_func``       equivalent in functional
+                                                                                                 mode
+top       94        ``lockout[3]`` not reset                model-checker proof ``top94``        proved
+top       100       grant in reset loads ``cipher_age[0]``  model-checker proof ``slice100``     proved
+top       109       ``older[0][2]`` not reset               model-checker proof ``slice109``     proved
+slice     28        ``is_draining[0]`` also decodes 6       equivalence job ``slice28``          equivalent
+slice     29        ``unread[1]`` stuck at 0                model-checker ``top29_slice*``       undecided, survives
 ========  ========  ======================================  ===================================  ==========================
 
 Causes
@@ -29,7 +31,8 @@ Causes
 Mutant 19 clears bit 29 of the snapshot of the dropped-key counter. The
 counter rises by one for each key command dropped at the dispatch logic, so the
 bit is first set after 2^29 drops, about 0.45 s of ``clk_core`` at one drop a
-cycle. No bench run reaches it, and the mutant is not equivalent.
+cycle. No run of the design's bench reaches it, and the mutant is not
+equivalent; the counter unit bench reaches the bit by a preload.
 
 Mutant 24 holds the retimed scan enable of group 3 low. In the RTL that signal
 reaches only the test pins of the clock gates in the east trunk, branches 6 and
@@ -70,8 +73,100 @@ after the last beat (probe, then header), and the next one no earlier than the
 admission lockout allows. The mutant is equivalent only at the top, which no
 proof here covers.
 
-Proofs
-------
+Unit benches
+------------
+
+``make bench-units`` runs two benches at their units' own ports, and
+``make bench-unit-mutants`` runs each on a copy of its unit's RTL with the
+mutant's change (``tb/units/mutants.py``); the unchanged RTL must pass first::
+
+  top19: pass, caught by the counter_cdc bench: BENCH FAIL
+  top24: pass, caught by the scan_enable bench: BENCH FAIL
+  2 caught, 0 not
+
+The counter bench counts at the ports, then preloads each counter below the
+carry into every bit and the wrap, and checks each copy in the ``hclk`` domain
+within 32 ``hclk`` cycles; mutant 19 fails it at the preload of 2^32 - 1 into
+the dropped-key counter, which reads ``dfffffff``. The preload names the
+counter registers of the RTL, so this bench runs on the RTL only. The scan
+enable bench compares each group's enable in every cycle with the timing of the
+interface, section Scan enable; mutant 24 leaves group 3's enable at 0. A
+change written differently but with the same function (``probe_equal``, run by
+name) passes the bench, and the script then fails, as it must::
+
+  probe_equal: FAIL, the counter_cdc bench passes with the mutant
+
+Model-checker proofs
+--------------------
+
+``make prove-mutants`` (``proofs/mutants.py``) builds a miter of the original
+and the mutated RTL for each job with Yosys and proves it with ABC's
+``dprove``, which tries register correspondence, induction to a set depth and
+property-directed reachability. The script's header lists how the miter is
+built; in short:
+
+* the scope is a level of the design with some units as boxes: a box's outputs
+  are inputs shared by both designs and its inputs are compared, so a proof
+  holds for any behaviour of the boxed units;
+* one clock: at the top ``hclk`` and ``scan_clk`` are tied to ``clk_core``,
+  cycle for cycle, and ``scan_mode`` and ``scan_en`` are held at 0. The
+  proofs therefore say nothing of other ratios of the two clocks, or of the
+  scan modes;
+* each clock gate is taken as the enable that its latch samples;
+* the resets are held for the first eight cycles and are free after them, and
+  the outputs are compared in every cycle from then on;
+* every register powers up at 0 in both designs, except the mutated register,
+  which powers up at any value in the mutated design. Later resets from any
+  reached state are covered; power-up states that no run reaches are not.
+
+Two jobs show that the method can fail and can prove: the unchanged slice is
+proved, and a change that shows at the slice's pins is found. Results of the
+runs on the script of ``1fb79a4`` (``build/proofs``)::
+
+  slice_unchanged: pass, proved expected: proved (0.7 s)
+  slice_bad: pass, differs expected: differs (was asserted in frame 8)
+  slice109: pass, proved expected: proved (258 s; 16 bits of the mutated register free)
+  slice100: pass, proved expected: proved (875 s; induction to 96 cycles)
+  top94: pass, proved expected: proved (760 s; 24 bits of the mutated register free)
+
+``slice109`` takes the slot table and the issue logic alone: the ingress and
+the bank access are boxes as well, so their outputs are free. A proof on the
+whole slice (its datapath units as boxes) had not decided after 40 minutes of
+property-directed reachability and was stopped; the smaller scope proves more,
+since its inputs are freer. ``slice100`` needs the ingress, which counts the
+128 beats that a good end needs, and proves with induction to a depth of 96
+cycles; with the default depth of 4 it had not decided after 40 minutes.
+``top94`` takes the top with the slices, the bus pipeline and the host-side
+units as boxes.
+
+A first form of the miter kept the clocks as data, four model steps to a
+cycle, with the clock gates as latches. Its runs (property-directed
+reachability in SymbiYosys, then ``dprove``) proved the unchanged slice but had
+not decided mutants 94, 100 and 109 after 20 to 40 minutes, and were stopped.
+Taking the gates as enables and one step a cycle gave the proofs above. In
+that form the first runs of the unchanged slice failed in the cycle after the
+reset: each gate's latch input is a multiplexer on the clock, and its value
+while the clock is high had been taken for the enable. The script now takes
+the input selected while the clock is low, and the unchanged slice proves.
+
+Mutant 29 is equal only under the top's admission. Its job keeps the top and
+one slice whole but for the slice's datapath units, and takes the other seven
+slices as boxes, so a proof for each kept slice holds whatever the others do;
+the eight jobs ``top29_slice0`` to ``top29_slice7`` cover the eight places.
+All eight were run on the script of ``1fb79a4`` with induction to 48 cycles,
+one core each, side by side; each model has 13,780 registers, against 3,544
+for the slice jobs. None decided within the budget of 5,000 s::
+
+  top29_slice0 to top29_slice7: FAIL, proved expected: no verdict (time-out after 5000 s)
+
+A run of ``top29_slice7`` with the default depth of 4, which ends in
+property-directed reachability, reached frame 22 with thousands of clauses a
+frame after an hour, and was stopped. A variant with the ingress queue as a
+box as well (10,350 registers, not in the script) had not decided after an
+hour, and was stopped. An undecided proof is not a pass: mutant 29 survives.
+
+Equivalence-tool jobs
+---------------------
 
 ``make equiv-mutants`` applies each mutant to a copy of the RTL under
 ``build/h_mutants/equiv``, writes the unchanged RTL as the reference, maps the
@@ -103,8 +198,24 @@ mutated register to the reset sequence or to the slot states, which the
 checker's search does not find. The checker suggests ``unset_registers:
 chosen_after_reset`` for each of them, a setting that it marks as one that lets
 something off. A run of ``top94`` with it was undecided as well (668 s), and it
-was not used for the others. An undecided proof is not a pass, so these three
-stay survivors.
+was not used for the others. An undecided proof is not a pass.
+
+Three of them were run again with a budget of 5,400 s on four threads each, on
+the RTL of ``1948db3`` (unchanged since the closing run), and a job for mutant
+29 was added: the top with the key, counter and register units and the slices'
+cipher, tweak, output and SRAM units as boxes, in functional mode. None
+decided::
+
+  top94   INCONCLUSIVE: no relation between the registers was found (about 1,300 s)
+  top100  INCONCLUSIVE: no relation between the registers was found
+  top109  INCONCLUSIVE: the search for a relation used up its share at 3417 s
+  top29   INCONCLUSIVE: the search for a relation used up its share at 2486 s (budget 3,600 s)
+
+A job of mutant 109 on the slot table alone, with its inputs free, differs: a
+free ``start`` or end of LBA moves a slot to ACTIVE or READY without the end
+that rewrites its row of ``older``, which the slice never does. These jobs are
+not in ``tools/equiv/mutants.py``; the model-checker proofs below answer the
+three mutants instead.
 
 Scan check with the fault
 -------------------------
@@ -156,9 +267,22 @@ report, the proved ones included.
 Not covered
 -----------
 
-* Mutant 19 has no test and no proof.
-* Mutant 24 is caught only by the scan check on the netlist.
-* Mutants 94, 100 and 109 rest on undecided proofs, and mutant 29 on none.
-* Both reruns used the sources of ``fd78c3b``. The RTL of the register block and
-  the clock muxes and the bench have changed since, so the mutant draw of the
-  top may differ at the next sign-off.
+* Mutant 29 survives: neither the equivalence tool's job at the top (3,600 s)
+  nor the eight model-checker jobs (5,000 s each) decided. The top sends a
+  slice its next header no earlier than its admission lockout allows, and the
+  proof needs an invariant that ties that lockout to the slot states, which
+  neither search found.
+* The sign-off's own mutant check counts only runs of the design's bench, so
+  its report still lists all seven survivors; the unit benches and the proofs
+  stand outside it.
+* Mutant 19 is caught only through a preload of the counter register by name,
+  and the counter bench therefore runs on the RTL alone, not on a netlist.
+* Mutant 24 is caught in the RTL only by the unit bench, whose expected values
+  follow the interface's timing; the design-level bench does not see it.
+* The model-checker proofs tie ``hclk`` and ``scan_clk`` to ``clk_core`` at
+  the top, hold the scan inputs at 0, power every other register up at 0 and
+  replace each x of the RTL by 0. The equivalence tool's jobs, which neither
+  tie the clocks nor fix the power-up, stay undecided for mutants 94, 100, 109
+  and 29.
+* The reruns of the sign-off's mutant checks named above used the sources of
+  ``fd78c3b``; the closing run of ``11868f6`` drew the same survivors.
