@@ -163,7 +163,21 @@ A run of ``top29_slice7`` with the default depth of 4, which ends in
 property-directed reachability, reached frame 22 with thousands of clauses a
 frame after an hour, and was stopped. A variant with the ingress queue as a
 box as well (10,350 registers, not in the script) had not decided after an
-hour, and was stopped. An undecided proof is not a pass: mutant 29 survives.
+hour, and was stopped.
+
+A third attempt proves a lemma on the original RTL alone instead of a miter
+(``proofs/lemma29.py``, same scope, slice 7 kept). The mutant changes
+``alloc_slot`` only in the cycle after a state in which neither bank pair is
+placeable and both are unread, and ``alloc_slot`` is read only with a header;
+the lemma is that no header reaches the slice in such a cycle. Its model keeps
+the lemma's cone, 891 registers. The same model with the lemma turned into
+"no header after a state in which some pair is placeable" is broken in cycle 22
+(``bmc3``), so headers do reach the kept slice. ABC's ``pdr`` and ``dprove``
+(induction to 48 cycles) on the lemma had not decided after 27 and 23 minutes,
+with the clauses of the last frames still growing, and were stopped. Even a
+proved lemma would leave the step from it to equivalence to the reading of the
+two lines that use ``alloc_slot``. An undecided proof is not a pass: mutant 29
+survives.
 
 Equivalence-tool jobs
 ---------------------
