@@ -16,7 +16,7 @@ SLICE_LAYOUT := $(PNR_BUILD)/xwb_slice
 TOP_LAYOUT := $(PNR_BUILD)/xwb_top
 SLICE_LEF := $(SLICE_LAYOUT)/xwb_slice.lef
 SLICE_VIEWS := $(SLICE_LAYOUT)/xwb_slice.lib $(SLICE_LAYOUT)/xwb_slice_typical.lib $(SLICE_LAYOUT)/xwb_slice_fast.lib
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) $(PNR_PROCS)
 SLICE_SETUP := flow/xwb_slice/setup.tcl $(FLOW_COMMON)
 TOP_SETUP := flow/xwb_top/setup.tcl $(FLOW_COMMON)
 

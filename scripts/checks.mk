@@ -201,3 +201,49 @@ check-floorplan-top-bad:
 	    grep -qF -- "$$fault" $(FLOORPLAN_TOP_BAD)/check.log || { echo "check-floorplan-top-bad: FAIL, missed: $$fault"; exit 1; }; \
 	  done
 	@echo "check-floorplan-top-bad: pass, the check failed the top with an untraceable channel port"
+
+# commands of the layout scripts
+
+# The list is written by OpenROAD and committed, since CI may not have OpenROAD. at_mean_arrival
+# comes from the sign-off's SDC helper, which the constraints source before the flow calls it.
+OPENROAD_COMMANDS := scripts/openroad_commands.txt
+FLOW_SCRIPTS = $(sort $(shell find flow -name '*.tcl'))
+FLOW_COMMANDS_BAD := $(CHECKS_BUILD)/flow_commands_bad
+FLOW_COMMANDS_CHECK = python3 scripts/check_flow_commands.py --commands $(OPENROAD_COMMANDS) \
+  --defines $(PNR_PROCS) --allow at_mean_arrival
+
+.PHONY: check-flow-commands check-flow-commands-bad openroad-commands
+
+check-flow-commands:
+	@$(FLOW_COMMANDS_CHECK) $(FLOW_SCRIPTS)
+
+# Two copies must fail, each on the one fault planted in it: the eco stage calling the router's
+# routed repair by its own name, and the finish stage giving extract_parasitics the router's
+# -for_timing.
+check-flow-commands-bad:
+	@rm -rf $(FLOW_COMMANDS_BAD) && mkdir -p $(FLOW_COMMANDS_BAD)
+	@sed 's/^repair_routed_layout /repair_routed_timing /' flow/common/eco.tcl > $(FLOW_COMMANDS_BAD)/eco.tcl
+	@line=$$(grep -n '^repair_routed_timing ' $(FLOW_COMMANDS_BAD)/eco.tcl | cut -d: -f1); \
+	  [ -n "$$line" ] || { echo "check-flow-commands-bad: FAIL, repair_routed_timing was not put back"; exit 1; }; \
+	  $(FLOW_COMMANDS_CHECK) $(filter-out flow/common/eco.tcl,$(FLOW_SCRIPTS)) $(FLOW_COMMANDS_BAD)/eco.tcl \
+	    > $(FLOW_COMMANDS_BAD)/command.log 2>&1; status=$$?; cat $(FLOW_COMMANDS_BAD)/command.log; \
+	  if [ $$status -eq 0 ]; then echo "check-flow-commands-bad: FAIL, the check passed the eco stage"; exit 1; fi; \
+	  grep -qx "$(FLOW_COMMANDS_BAD)/eco.tcl:$$line: unknown command repair_routed_timing" $(FLOW_COMMANDS_BAD)/command.log \
+	    || { echo "check-flow-commands-bad: FAIL, repair_routed_timing at line $$line was not named"; exit 1; }; \
+	  grep -q ', 1 unknown, .*, 0 not taken, .*, 0 unreadable$$' $(FLOW_COMMANDS_BAD)/command.log \
+	    || { echo "check-flow-commands-bad: FAIL, the check failed the eco stage for more than the planted command"; exit 1; }
+	@sed 's/^extract_timing_parasitics$$/extract_parasitics -for_timing/' flow/common/finish.tcl > $(FLOW_COMMANDS_BAD)/finish.tcl
+	@line=$$(grep -n '^extract_parasitics -for_timing$$' $(FLOW_COMMANDS_BAD)/finish.tcl | cut -d: -f1); \
+	  [ -n "$$line" ] || { echo "check-flow-commands-bad: FAIL, -for_timing was not put back"; exit 1; }; \
+	  $(FLOW_COMMANDS_CHECK) $(filter-out flow/common/finish.tcl,$(FLOW_SCRIPTS)) $(FLOW_COMMANDS_BAD)/finish.tcl \
+	    > $(FLOW_COMMANDS_BAD)/option.log 2>&1; status=$$?; cat $(FLOW_COMMANDS_BAD)/option.log; \
+	  if [ $$status -eq 0 ]; then echo "check-flow-commands-bad: FAIL, the check passed the finish stage"; exit 1; fi; \
+	  grep -qx "$(FLOW_COMMANDS_BAD)/finish.tcl:$$line: extract_parasitics takes no option -for_timing" $(FLOW_COMMANDS_BAD)/option.log \
+	    || { echo "check-flow-commands-bad: FAIL, -for_timing at line $$line was not named"; exit 1; }; \
+	  grep -q ', 0 unknown, .*, 1 not taken, .*, 0 unreadable$$' $(FLOW_COMMANDS_BAD)/option.log \
+	    || { echo "check-flow-commands-bad: FAIL, the check failed the finish stage for more than the planted option"; exit 1; }
+	@echo "check-flow-commands-bad: pass, the check failed the eco stage on repair_routed_timing and the finish stage on extract_parasitics -for_timing"
+
+openroad-commands:
+	COMMAND_LIST=$(OPENROAD_COMMANDS).new openroad -no_init -no_splash -exit scripts/openroad_commands.tcl
+	mv $(OPENROAD_COMMANDS).new $(OPENROAD_COMMANDS)

@@ -11,8 +11,8 @@ check_placement -verbose
 check_supplies
 
 # wiring
-set markers [finish_route]
-set faults [check_wiring]
+set markers [mend_route_markers]
+set faults [count_wiring_faults]
 if {$markers > 0 || $faults > 0} {
   fail_stage "$markers router violations and $faults wiring faults"
 }
@@ -26,7 +26,7 @@ if {$hardened} {
 }
 
 # routed timing
-extract_parasitics -for_timing
+extract_timing_parasitics
 report_corners
 report_design_area
 report_shares

@@ -7,8 +7,8 @@ if {[info exists test_modes]} {
   add_test_modes
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_signoff_parts -noise_cures 0
-extract_parasitics -for_timing
+skip_crosstalk_repair
+extract_timing_parasitics
 # Where the level gives parasitics from sign-off's extractor, they take the place of the
 # router's for every net that they hold, and the hold pass below works on them.
 set fix_parasitics [expr {[info exists ::env(FIX_SPEF)] ? $::env(FIX_SPEF) : ""}]
@@ -180,7 +180,7 @@ if {$fix_parasitics ne "" && [info exists fix_hold_aim]} {
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-  set markers [finish_route]
+  set markers [mend_route_markers]
   if {$markers > 0} {
     fail_stage "$markers router violations are left after the hold pass"
   }

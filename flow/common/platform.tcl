@@ -67,7 +67,7 @@ proc read_corner_views {corners} {
 proc set_wire_values {} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
-  set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+  read_extraction_rules $::platform_dir/rcx_patterns.rules
 }
 
 # fill of each threshold voltage, since a gap takes the implant of its neighbours, and the cells

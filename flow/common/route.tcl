@@ -11,7 +11,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-  set_signoff_parts -noise_cures 0
+  skip_crosstalk_repair
 
   global_route -congestion_report_file $block_dir/4_congestion.rpt
   estimate_parasitics -global_routing
@@ -28,7 +28,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_design
   set_case_analysis 0 $held
   repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
+  repair_hold_timing $hold_margin $hold_buffer_percent $hold_missed_ends_only
   detailed_placement
   global_route -end_incremental -congestion_report_file $block_dir/4_congestion.rpt
   check_placement -verbose
@@ -50,7 +50,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 detailed_route -output_drc $block_dir/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
-set markers [finish_route]
+set markers [mend_route_markers]
 if {$markers > 0} {
   fail_stage "$markers router violations are left"
 }

@@ -2,6 +2,14 @@ set block_dir $::env(BLOCK_DIR)
 source [file dirname [info script]]/checks.tcl
 file mkdir $block_dir
 
+# the router's own commands, by the names that the stages call
+set pnr_procs [expr {[info exists ::env(PNR_PROCS)] ? $::env(PNR_PROCS) : ""}]
+if {![file isfile $pnr_procs]} {
+  puts "error: PNR_PROCS names no file of router procedures ('$pnr_procs')"
+  exit 1
+}
+source $pnr_procs
+
 proc open_stage {name {corners {}}} {
   if {[llength $corners] > 0} {
     read_corner_views $corners
@@ -52,9 +60,7 @@ proc fail_stage {message} {
 proc report_corners {} {
   foreach corner $::corners {
     puts "corner $corner"
-    report_clock_latency -corner $corner -digits 1
-    report_clock_skew -corner $corner -digits 1
-    report_clock_skew -hold -corner $corner -digits 1
+    report_clock_corner $corner
     report_checks -path_delay min_max -scenes $corner -format end -group_path_count 3 -digits 1
   }
   report_checks -path_delay max -fields {slew cap fanout} -digits 1 -group_path_count 3

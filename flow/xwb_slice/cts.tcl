@@ -4,10 +4,10 @@ source $flow_dir/common/clock.tcl
 
 open_stage 2_place {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_signoff_parts -noise_cures 0
+skip_crosstalk_repair
 
 # clock tree
-clock_tree_synthesis -max_skew $clock_skew -max_sink_slew $clock_slew -buf_list $clock_buffers
+build_clock_tree $clock_skew $clock_slew $clock_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -35,7 +35,7 @@ estimate_parasitics -placement
 # repair at both corners
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
+repair_hold_timing $hold_margin $hold_buffer_percent $hold_missed_ends_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,7 +5,7 @@ source $flow_dir/common/stage.tcl
 # multiplies buffers. It is turned off.
 proc prepare_placement {} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
-  set_signoff_parts -noise_cures 0
+  skip_crosstalk_repair
 }
 
 if {$::env(PLACE_STEP) eq "global"} {

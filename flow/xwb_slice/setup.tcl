@@ -70,7 +70,7 @@ set eco_rounds 12
 set eco_path_count 200
 set eco_setup_margin 5
 set hold_buffer_percent 10
-set hold_options {}
+set hold_missed_ends_only 0
 
 # The channel port lies beneath the slice and its budgets count from the slice's own mean
 # arrival, while at the top the early and late derates on the tree up to the slice's clock pin

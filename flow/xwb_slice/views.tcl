@@ -25,7 +25,7 @@ if {[string match 2_* $stage]} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing
+  extract_timing_parasitics
 }
 if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
   source $::env(VIEW_HOOK)

@@ -4,8 +4,8 @@ source $flow_dir/common/clock.tcl
 
 open_stage 2_place {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_signoff_parts -noise_cures 0
-set_opt_config -close_reachable 1
+skip_crosstalk_repair
+close_reachable_ends
 
 # clock muxes
 set block [ord::get_db_block]
@@ -27,7 +27,7 @@ detailed_placement
 # registers and the top's meet.
 set stand_ins [stand_in_for_muxes $muxes $mux_clock_pins Y $mux_stand_in]
 detailed_placement
-clock_tree_synthesis -max_skew $clock_skew -max_sink_slew $clock_slew -buf_list $clock_buffers
+build_clock_tree $clock_skew $clock_slew $clock_buffers
 restore_muxes $stand_ins $mux_clock_pins Y
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -143,7 +143,7 @@ estimate_parasitics -placement
 # repair at both corners
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
+repair_hold_timing $hold_margin $hold_buffer_percent $hold_missed_ends_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

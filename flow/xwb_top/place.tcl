@@ -6,11 +6,11 @@ open_stage 1_scan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # no crosstalk buffering, as in the slice
-set_signoff_parts -noise_cures 0
+skip_crosstalk_repair
 
 # Repair goes on past the ends that it cannot close (the chain ports in functional mode), so
 # that the bus to the far slices is still closed.
-set_opt_config -close_reachable 1
+close_reachable_ends
 
 check_endpoints
 check_macros

@@ -104,7 +104,7 @@ set hold_buffer_percent 25
 
 # Ends that meet hold get no padding here, which otherwise spends hundreds of cells on the
 # ingress and bus inputs.
-set hold_options -hold_missed_only
+set hold_missed_ends_only 1
 
 # global routing
 set scan_held_ports {scan_mode scan_en}
