@@ -7,14 +7,4 @@ if {$mode eq "func"} {
 }
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# on-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
-
-# the SRAMs have only a typical view, so they get twice the derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+source $here/xwb_derates.sdc

@@ -31,8 +31,4 @@ if {$mode eq "func"} {
 # reaches the registers. The outputs then have 2 ns to settle and 2 ns to hold.
 set tester_offset 2000
 
-# on-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+source $here/xwb_derates.sdc

@@ -184,7 +184,7 @@ $(HANDOFF_WORK)/write_sdc.tcl: scripts/handoff.mk
 	@printf '%s\n' "$$HANDOFF_SDC_SCRIPT" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(HANDOFF_VIEWS)/sdc/xwb_slice_%.sdc: $(HANDOFF_WORK)/write_sdc.tcl $(filter-out $(SLICE_VIEW_SDC),$(wildcard constraints/xwb_slice_*.sdc)) $(HANDOFF_VIEWS)/xwb_slice.spef \
+$(HANDOFF_VIEWS)/sdc/xwb_slice_%.sdc: $(HANDOFF_WORK)/write_sdc.tcl $(filter-out $(SLICE_VIEW_SDC),$(wildcard constraints/xwb_slice_*.sdc)) constraints/xwb_derates.sdc $(HANDOFF_VIEWS)/xwb_slice.spef \
   $(HANDOFF_SOURCES)/xwb_slice.v.sha256
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@start=$$SECONDS; HANDOFF_LEVEL=xwb_slice HANDOFF_MODE=$* HANDOFF_NETLIST=$(FLAT_INPUTS)/xwb_slice.v HANDOFF_SPEF=$(HANDOFF_VIEWS)/xwb_slice.spef \
@@ -192,7 +192,7 @@ $(HANDOFF_VIEWS)/sdc/xwb_slice_%.sdc: $(HANDOFF_WORK)/write_sdc.tcl $(filter-out
 	  $(call handoff_source,xwb_slice.def,$(FLAT_INPUTS)/xwb_slice.def) -- timeout $(HANDOFF_TIMEOUT) \
 	  sta -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF_WORK)/write_sdc.tcl && echo "handoff: sdc/xwb_slice_$*.sdc written in $$((SECONDS - start)) s"
 
-$(HANDOFF_VIEWS)/sdc/xwb_top_%.sdc: $(HANDOFF_WORK)/write_sdc.tcl $(filter-out $(TOP_VIEW_SDC),$(wildcard constraints/xwb_top_*.sdc)) $(HANDOFF_VIEWS)/xwb_top.spef \
+$(HANDOFF_VIEWS)/sdc/xwb_top_%.sdc: $(HANDOFF_WORK)/write_sdc.tcl $(filter-out $(TOP_VIEW_SDC),$(wildcard constraints/xwb_top_*.sdc)) constraints/xwb_derates.sdc $(HANDOFF_VIEWS)/xwb_top.spef \
   $(HANDOFF_VIEWS)/xwb_slice_slow.lib $(HANDOFF_SOURCES)/xwb_top.v.sha256
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@start=$$SECONDS; HANDOFF_LEVEL=xwb_top HANDOFF_MODE=$* HANDOFF_NETLIST=$(FLAT_INPUTS)/xwb_top.v HANDOFF_SPEF=$(HANDOFF_VIEWS)/xwb_top.spef \

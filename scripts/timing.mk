@@ -34,7 +34,7 @@ $(FLAT_INPUTS)/%.spef: $(FLAT_INPUTS)/%.def scripts/flat_timing.tcl
 
 # One session a mode and corner. Its exit status is kept, and judged with the slack below, so
 # that the clock arrivals it writes serve the skew check whatever the slack.
-$(FLAT_BUILD)/%.status: $(FLAT_INPUTS)/xwb_slice.spef $(FLAT_INPUTS)/xwb_top.spef scripts/flat_timing.tcl $(wildcard constraints/xwb_top_*.sdc)
+$(FLAT_BUILD)/%.status: $(FLAT_INPUTS)/xwb_slice.spef $(FLAT_INPUTS)/xwb_top.spef scripts/flat_timing.tcl $(wildcard constraints/xwb_top_*.sdc) constraints/xwb_derates.sdc
 	@rm -f $@ $(@D)/$*.arrivals
 	@echo "flat timing $*"
 	@FLAT_INPUTS=$(FLAT_INPUTS) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
