@@ -67,6 +67,7 @@ set mux_stand_in BUFx2_ASAP7_75t_R
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set phase_registers u_scan_phase.*
 set scan_enable_registers u_scan_enable.*
+set scan_group_registers u_scan_enable.group_stage*
 set clock_skew 30
 
 set clock_slew 55
