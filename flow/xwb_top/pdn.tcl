@@ -25,18 +25,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.6 -spacing 3.0 -pitch 7.2 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 
-# Under each column of bumps, five M9 straps 1.8 um wide at a 2.8 um pitch span 13 um and lie
-# within the bump's 16 um pad, 1.5 um inside each edge. The deck allows M9 no wider than 2 um and
-# wants 1 um between wide M9 edges (M9.S.8, as the LEF's spacing table), so a sixth strap would
-# reach the pad's edge. M9 carries no signal here, and each bump's current (about 13 mA at 1.25
-# times the functional power) runs 25 um along the straps to the midpoint between bumps, where
-# two straps dropped about 1.3% of the supply and five drop about 0.5%.
+# Under each column of bumps, four M9 straps 1.8 um wide at a 4.0 um pitch span 13.8 um within
+# the bump's 16 um pad. The deck wants 1 um between wide M9 edges (M9.S.8) and no M9 wider than
+# 2 um, but the grid generator drops, without a message, a strap that lies 2 um or less from the
+# one before it (seen with gaps of 0.2 to 2.0 um), so the gaps are 2.2 um. Each bump carries
+# about 9 mA at 1.25 times the functional power, and M9 carries no signal here, so the straps
+# take as much of the pad as these rules leave. A column's straps are centred on its bumps at
+# x = 25 + 50k um from the die's corner, and the generator counts offsets from the core's.
 set bump_strap 1.8
-set bump_strap_pitch 2.8
-set bump_straps 5
+set bump_strap_pitch 4.0
+set bump_straps 4
 set bump_span [expr {$bump_straps * $bump_strap_pitch - ($bump_strap_pitch - $bump_strap)}]
 for {set strap 0} {$strap < $bump_straps} {incr strap} {
-  set offset [expr {$bump_pitch / 2 - $bump_span / 2 + $strap * $bump_strap_pitch}]
+  set offset [expr {$bump_pitch / 2 - $die_margin - $bump_span / 2 + $bump_strap / 2 + $strap * $bump_strap_pitch}]
   add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing [expr {$bump_pitch - $bump_strap}] \
     -pitch [expr {2 * $bump_pitch}] -offset $offset
 }
