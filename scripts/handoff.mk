@@ -53,7 +53,7 @@ $(HANDOFF_SOURCES)/xwb_top.v.sha256: SOURCE_FILE = $(FLAT_INPUTS)/xwb_top.v
 $(HANDOFF_SOURCES)/xwb_slice.chains.sha256: SOURCE_FILE = $(SLICE_LAYOUT)/scan_chains.txt
 $(HANDOFF_SOURCES)/xwb_top.chains.sha256: SOURCE_FILE = $(HANDOFF_TOP_CHAINS)
 
-.PHONY: handoff handoff-views handoff-model-check handoff-collect handoff-bad handoff-bad-case model-check-bad handoff-force
+.PHONY: handoff-tree-bad handoff handoff-views handoff-model-check handoff-collect handoff-bad handoff-bad-case model-check-bad handoff-force
 
 # The layouts are not prerequisites, because the flow's rules would then rebuild a layout whose
 # scripts changed. Parasitics follow the flat timing's copies of the layouts, and IR drop runs
@@ -61,6 +61,7 @@ $(HANDOFF_SOURCES)/xwb_top.chains.sha256: SOURCE_FILE = $(HANDOFF_TOP_CHAINS)
 HANDOFF_LAYOUT_FILES = $(foreach level,$(SLICE_LAYOUT) $(TOP_LAYOUT),$(level)/final.odb $(level)/final.def $(level)/final.v $(level)/scan_chains.txt) \
   $(SLICE_LAYOUT)/xwb_slice.lef $(HANDOFF_TOP_GDS)
 handoff:
+	@scripts/tree_commit.sh > /dev/null || { echo "handoff: FAIL, the manifest needs the commit that built the layouts"; exit 1; }
 	@for file in $(HANDOFF_LAYOUT_FILES); do [ -f $$file ] || { echo "handoff: FAIL, no $$file"; exit 1; }; done
 	$(if $(filter spef,$(HANDOFF_REFRESH)),@$(MAKE) --no-print-directory flat-inputs)
 	$(if $(filter spef,$(HANDOFF_REFRESH)),@$(MAKE) --no-print-directory $(FLAT_INPUTS)/xwb_slice.spef $(FLAT_INPUTS)/xwb_top.spef)
@@ -258,7 +259,7 @@ handoff-collect:
 	    case $$file in *.csv) gzip -1 -c $$file > $(HANDOFF_DIR)/ir/$$(basename $$file).gz ;; *) cp $$file $(HANDOFF_DIR)/ir/ ;; esac; \
 	  done 2>/dev/null; \
 	  python3 scripts/ir_table.py --scale $(IR_SCALE) --total $(IR_TOTAL_LIMIT) $(IR_LIMITS) $(HANDOFF_IR_FILES) > $(HANDOFF_DIR)/ir/ir_drop.txt 2>&1; true
-	@commit=$$(git rev-parse HEAD); git diff --quiet HEAD -- || commit=$$commit-dirty; \
+	@commit=$$(scripts/tree_commit.sh) || { echo "handoff: FAIL, the manifest needs the commit that built the layouts"; exit 1; }; \
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --manifest $(HANDOFF_DIR)/MANIFEST.txt \
 	  --header "commit $$commit" --header "slice layout $(SLICE_LAYOUT)" --header "top layout $(TOP_LAYOUT)" \
 	  --header "each stamped view names the files it was made from, with their sha256, in its first lines" \
@@ -325,3 +326,19 @@ model-check-bad:
 	  && { echo "model-check-bad: FAIL, a cut table passed"; exit 1; }; \
 	  grep -m1 'cannot read' $(HANDOFF_CHECK)/bad/cut.log || { echo "model-check-bad: FAIL, the cut table failed for another reason"; exit 1; }
 	@echo "model-check-bad: pass, the comparison failed a model of another corner and a cut table"
+
+# The commit check must pass on a clean clone and fail on a changed file, on a new file and on
+# layouts built at another commit.
+HANDOFF_TREE_BAD ?= $(BUILD)/handoff_tree_bad
+handoff-tree-bad:
+	@rm -rf $(HANDOFF_TREE_BAD) && git clone --quiet . $(HANDOFF_TREE_BAD)
+	@cd $(HANDOFF_TREE_BAD) && commit=$$(scripts/tree_commit.sh) && [ "$$commit" = "$$(git rev-parse HEAD)" ] \
+	  || { echo "handoff-tree-bad: FAIL, a clean clone was refused"; exit 1; }
+	@cd $(HANDOFF_TREE_BAD) && echo "# changed" >> README.rst && scripts/tree_commit.sh 2>&1 \
+	  && { echo "handoff-tree-bad: FAIL, a changed file passed"; exit 1; }; true
+	@cd $(HANDOFF_TREE_BAD) && git checkout --quiet README.rst && touch extra.txt && scripts/tree_commit.sh 2>&1 \
+	  && { echo "handoff-tree-bad: FAIL, a new file passed"; exit 1; }; true
+	@cd $(HANDOFF_TREE_BAD) && rm extra.txt && BUILT_COMMIT=0000000 scripts/tree_commit.sh 2>&1 \
+	  && { echo "handoff-tree-bad: FAIL, layouts of another commit passed"; exit 1; }; true
+	@rm -rf $(HANDOFF_TREE_BAD)
+	@echo "handoff-tree-bad: pass, the commit check refused a changed file, a new file and another commit's layouts"
