@@ -19,8 +19,8 @@ checkout), as did sign-off's ir, slack, size and crossings checks; its own
 checks ran ``check-floorplan``, ``check-scan``, ``check-cells``,
 ``flat-timing``, ``clock-skew`` and ``ir-drop``. ``make bench-phase`` passed
 in a CI run of the same commit, and both ordering models (``make model``)
-passed on it (203,317 and 1,371,492 states). Row S8 stays without a check, as
-it says.
+passed on it (203,317 and 1,371,492 states). Row S8 was made later and has
+a check of its own.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +205,10 @@ it says.
        without the reset mask, since the request register already gives the
        core reset priority, and the lost flag then sees it.
      - ``core_reset_command``, second part (core reset 0 to 11 ``hclk`` cycles ahead of
-       the write, and ``hresetn`` 0 to 7 cycles ahead of it). It failed with
-       the writes 3 and 4 cycles after ``rst_core_n`` falls before the fix,
-       and passes with it.
+       the write, and ``hresetn`` 0 to 7 cycles ahead of it). Run on its own
+       as ``command_reset_edge`` at commit ``89850a8``, it failed with the
+       writes 3 and 4 cycles after ``rst_core_n`` falls before the fix, and
+       passed with it.
    * - S6
      - ``scan_ph_reset`` sampled high for one edge in mid-shift loads 00 from
        whatever state the counter holds. From 01 it raises ``scan_ph2`` one
@@ -233,22 +234,26 @@ it says.
        the frame it cancels, no later than the second cycle after that word
        is taken.
      - ``rewrite``, second part (release of a held last word swept over 14 cycles
-       around the probe, 9 cancel frames, the latest 2 cycles after the last
-       word). The four live slots that the case needs follow from its
-       sequence, and the bench, which sees only the ports, does not check
-       them.
+       around the probe, which gave 9 cancel frames, the latest 2 cycles after
+       the last word, as ``rewrite_full`` at commit ``89850a8``). The four
+       live slots that the case needs follow from its sequence, and the
+       bench, which sees only the ports, does not check them.
    * - S8
      - The interface says that the rewrite point comes before the new copy's
        last beat is handshaken. A short new copy can be taken whole at the
        port while its header waits at the queue head and the probe travels
-       to the slice. A one-beat copy of a flowing frame, taken while word 301
-       was offered, stopped the frame after word 308, so a checker that
-       bounds the rewrite point by the two handshakes rejects a correct
-       outcome.
+       to the slice. In ``rewrite_full`` at commit ``89850a8`` a one-beat copy
+       of a flowing frame, taken while word 301 was offered, stopped the frame
+       after word 308, so a checker that bounds the rewrite point by the two
+       handshakes rejects a correct outcome.
      - low
-     - Not made. The interface is to bound the rewrite point from above by a
-       beat of the new copy that can only be taken after its header has left
-       the queue head, which a copy of five beats or fewer does not have.
-     - ``rewrite`` prints the word after which the one-beat copy stops
-       the frame. No run checks a corrected bound until the interface gives
-       one.
+     - Made in the interface, section Rewrite of a live LBA. Beat 5 is the
+       first beat that can only be taken after the header has left the queue
+       head, and the probe still travels to an outer slice after that, so the
+       rewrite point is bounded from above by beat 8 counted from the new
+       header, of the new copy or of an LBA behind a shorter one.
+     - ``rewrite``, which checks every stop that ends with an abort word. The
+       last data word taken from the stopped frame must have been offered
+       before the port takes beat 8 from the new header (5 stops with such a
+       beat, the least by one cycle, and 4 without one). ``make bench-contract-bad`` runs it with
+       the bound at beat 7, and it fails.

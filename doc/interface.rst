@@ -310,6 +310,39 @@ margin over the top's lockout. The header takes a FREE slot of an admissible
 pair, preferring a pair with no READY slot. The slot states are defined in the
 specification.
 
+Headers at a slice
+------------------
+
+A slice is signed off on its own, so the rules that it relies on at its
+ports are stated here. The top keeps them through its probe, its admission
+lockout and the order of its bus, and the slice's netlist does not check
+them.
+Cycle t is the cycle in which the previous LBA's last beat reaches the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - rule at the slice's ports
+     - what the slice does otherwise
+   * - every header follows a probe with its LBA number, and that probe comes
+       after the previous LBA's last beat
+     - a live copy of the LBA is not held, and two copies of it go on
+   * - a header comes no earlier than cycle t + 2
+     - the previous LBA's slot is still RECEIVING when the header is placed,
+       and the placement follows no rule of the slot table
+   * - a header comes only after a cycle with ``admit_ok`` = 1 that is at
+       least two cycles after the previous header
+     - a header that finds no FREE slot is dropped with its beats, without a
+       mark or a count
+
+``admit_ok`` shows a header from the second cycle after it on, so a value in
+the cycle right behind a header is stale. A rewrite keeps the old copy live,
+held, until the new copy's last beat, so the new copy's header needs a FREE
+slot beside it, and only ``admit_ok`` shows one. The slice port checker
+asserts each rule at the slice's pins in every bench run on the RTL.
+Synthesis drops the checker, so the runs on the netlists do not assert them.
+
 Sustained rate
 --------------
 
@@ -430,8 +463,12 @@ A header whose channel and LBA number match an LBA still live in the slice is a
 rewrite. The old copy is live until the last word of its frame is taken. The
 probe for the new header reaches the slice after the new header is handshaken
 at the port, and the slice acts on it two cycles later. That cycle is the
-rewrite point, and it comes before the new copy's last beat is handshaken at
-the port. The outcome depends on the state of the old frame at the rewrite
+rewrite point. Counting the new header as beat 0, it comes before the port
+takes beat 8, which belongs to the new copy or, behind a copy of eight beats
+or fewer, to a later LBA. Beat 5 can only be taken after the header has left
+the queue head, but the probe still travels to an outer slice, so beat 7 can
+be taken in the cycle of the rewrite point and a short copy can be taken whole
+before it. The outcome depends on the state of the old frame at the rewrite
 point and on whether the new copy arrives good:
 
 .. list-table::
@@ -482,7 +519,8 @@ frame leaves in the acceptance order of the new copy.
 A third copy is settled in the same way, because all beats of the second copy
 reach the slice before the third header. A rewrite never affects the same LBA
 number on another channel. A checker that sees only the ports accepts the
-outcome of any cycle between the two handshakes that bound the rewrite point.
+outcome of any cycle after the new header's handshake and before the port
+takes beat 8 counted from it.
 
 Registers
 =========

@@ -430,7 +430,8 @@ module xwb_top (
       .in_bad(in_bad[k]),
       .in_lba(in_lba[k]),
       .in_key_write(in_key_write[k]),
-      .in_probe(in_probe[k])
+      .in_probe(in_probe[k]),
+      .admit_ok(admit_ok[k])
     );
   end
 

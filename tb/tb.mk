@@ -6,7 +6,7 @@ TB_RTL := rtl/xwb_pkg.sv $(filter-out rtl/xwb_pkg.sv,$(sort $(wildcard rtl/*.sv)
 TB_FILES := $(TB_RTL) $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) tb/xwb_tb_pkg.sv tb/xwb_tb.sv
 TB_VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xwb_tb
 
-.PHONY: bench bench-build bench-four-state bench-phase bench-units bench-unit-mutants
+.PHONY: bench bench-build bench-four-state bench-phase bench-units bench-unit-mutants bench-contract-bad
 
 # the phase generator alone, at its own ports
 TB_PHASE_BUILD := $(TB_BUILD)/phase
@@ -44,6 +44,48 @@ bench-units:
 bench-unit-mutants:
 	mkdir -p $(TB_UNITS_BUILD)/mutants
 	THREADS=$(THREADS) python3 tb/units/mutants.py $(TB_UNITS_BUILD)/mutants
+
+# the slice's header rules and the rewrite bound, each seen to fail once. A copy of the dispatch logic
+# that ignores admit_ok, and one that sends a probe with the last beat for the same slice, must fire
+# the slice port checker in single_channel; the rewrite run with its bound one beat tighter must fail.
+# the error limit is raised so that earlier assertions do not stop the run before the one looked for
+TB_CONTRACT_BUILD := $(TB_BUILD)/contract
+bench-contract-bad:
+	@mkdir -p $(TB_CONTRACT_BUILD)
+	@status=0; \
+	for change in admission last_beat; do \
+	  case $$change in \
+	    admission) edit='s/ & admit_ok\[k\];/;/'; message='header without admit_ok since the previous header';; \
+	    last_beat) edit='s/ & (next_dest != forward_dest)//'; message='header in the cycle right behind a last beat';; \
+	  esac; \
+	  folder=$(TB_CONTRACT_BUILD)/$$change; \
+	  mkdir -p $$folder; \
+	  sed "$$edit" rtl/xwb_dispatch.sv > $$folder/xwb_dispatch.sv; \
+	  if cmp -s rtl/xwb_dispatch.sv $$folder/xwb_dispatch.sv; then \
+	    echo "bench-contract-bad: $$change: FAIL, the change does not apply to rtl/xwb_dispatch.sv"; status=1; continue; \
+	  fi; \
+	  verilator $(TB_VERILATOR_FLAGS) --Mdir $$folder/obj_dir $(filter-out rtl/xwb_dispatch.sv,$(TB_FILES)) \
+	    $$folder/xwb_dispatch.sv > $$folder/build.log 2>&1 \
+	    || { tail -20 $$folder/build.log; echo "bench-contract-bad: $$change: FAIL, not built"; status=1; continue; }; \
+	  timeout 300 $$folder/obj_dir/Vxwb_tb +test=single_channel +period_ns=$(TB_PERIOD_NS) +verilator+error+limit+1000 \
+	    > $$folder/single_channel.log 2>&1; \
+	  if grep -q "slice port: $$message" $$folder/single_channel.log; then \
+	    echo "bench-contract-bad: $$change: pass, $$(grep -m1 "slice port: $$message" $$folder/single_channel.log)"; \
+	  else \
+	    echo "bench-contract-bad: $$change: FAIL, the slice port checker stays silent"; status=1; \
+	  fi; \
+	done; \
+	$(MAKE) --no-print-directory bench-build BUILD=$(BUILD) > $(TB_CONTRACT_BUILD)/bench-build.log 2>&1 \
+	  || { tail -20 $(TB_CONTRACT_BUILD)/bench-build.log; echo "bench-contract-bad: bound: FAIL, not built"; exit 1; }; \
+	timeout 300 $(TB_BUILD)/obj_dir/Vxwb_tb +test=rewrite +period_ns=$(TB_PERIOD_NS) +rewrite_bound_beat=7 \
+	  > $(TB_CONTRACT_BUILD)/rewrite_bound_7.log 2>&1; \
+	if grep -q "not before the port took beat 7" $(TB_CONTRACT_BUILD)/rewrite_bound_7.log \
+	   && grep -v '^- ' $(TB_CONTRACT_BUILD)/rewrite_bound_7.log | tail -1 | grep -q '^BENCH FAIL'; then \
+	  echo "bench-contract-bad: bound: pass, $$(grep -m1 'not before the port took beat 7' $(TB_CONTRACT_BUILD)/rewrite_bound_7.log | sed 's/^BENCH ERROR at [0-9.]* ns: //')"; \
+	else \
+	  echo "bench-contract-bad: bound: FAIL, the rewrite run passes with the bound at beat 7"; status=1; \
+	fi; \
+	exit $$status
 
 bench-build: $(TB_BUILD)/obj_dir/Vxwb_tb
 
