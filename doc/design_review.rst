@@ -6,12 +6,12 @@ The design was checked by working concrete cases through it step by step:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Rows R1
 to R13 were found before any design work, rows S1 to S4 in a second
-reading of the ordering, reset and test rules, and rows S5 to S8 in a review
+reading of the ordering, reset and test rules, rows S5 to S8 in a review
 of the probe, the cancel frame, the four-phase key handshake and
-``scan_ph_reset`` against the RTL. Every fix that was made is part of the
-specification, and a row whose fix is not made says so. Bench runs are named
-by their plusargs name (``+test=NAME``), and the project's own checks by their
-make target.
+``scan_ph_reset`` against the RTL, and row S9 in a directed bench case. Every
+fix that was made is part of the specification, and a row whose fix is not
+made says so. Bench runs are named by their plusargs name (``+test=NAME``),
+and the project's own checks by their make target.
 
 At release 1.0 (commit ``11868f6``) the bench runs and RTL assertions named
 below ran in both sign-offs of the closing run (``make signoff`` from a clean
@@ -19,8 +19,8 @@ checkout), as did sign-off's ir, slack, size and crossings checks; its own
 checks ran ``check-floorplan``, ``check-scan``, ``check-cells``,
 ``flat-timing``, ``clock-skew`` and ``ir-drop``. ``make bench-phase`` passed
 in a CI run of the same commit, and both ordering models (``make model``)
-passed on it (203,317 and 1,371,492 states). Row S8 was made later and has
-a check of its own.
+passed on it (203,317 and 1,371,492 states). Rows S8 and S9 were made later
+and each has a check of its own.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,26 @@ a check of its own.
        before the port takes beat 8 from the new header (5 stops with such a
        beat, the least by one cycle, and 4 without one). ``make bench-contract-bad`` runs it with
        the bound at beat 7, and it fails.
+   * - S9
+     - A short LBA (5 or 6 beats) takes the last free slot of an admissible
+       pair in an outer slice, and the next header for the same channel
+       follows at once. The top trusted the slice's ``admit_ok`` from the
+       seventh cycle after a header, but a value that shows the header
+       reaches the dispatch logic only in the eighth, because the slice has
+       two register stages (slot state and ``admit_ok``). A header sent on
+       the stale value went in beside the ACTIVE slot, and the next one found
+       no FREE slot and was dropped with its beats, without a mark or a
+       count.
+     - high
+     - Made. The top's ``ADMIT_LOCKOUT`` is 7, the round trip to an outer
+       slice counted with both of the slice's stages, and the slice's window
+       of 148 cycles keeps 5 cycles of margin over it. The specification,
+       section Admission, gives the cycles.
+     - ``backpressure``, last part (on slices 7 and 0 with the channel held,
+       three rounds of a short LBA of 5 and of 6 beats with a good LBA right
+       behind it, then a fourth round that must wait at the port until the
+       channel is released). ``make bench-admission-bad`` runs it on a copy
+       of the top with the lockout at 6, and it fails: the fourth round is
+       taken while the channel is held, one good LBA of each slice is not
+       delivered, and the slice port checker reports a header without
+       ``admit_ok`` since the previous header.

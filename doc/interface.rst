@@ -304,9 +304,10 @@ one of the slice's two bank pairs p is admissible:
 with its own ``ADMIT_LOCKOUT`` of 12, which gives 148 cycles, and counts the
 issue time left in whole blocks of three cycles. The top dispatches a header to
 slice k only when it has seen ``admit_ok`` = 1 from slice k, and ignores slice
-k's ``admit_ok`` for 6 cycles after each header it sends there, which is the
-round trip to the outer slices and back. The slice's 12 cycles are therefore a
-margin over the top's lockout. The header takes a FREE slot of an admissible
+k's ``admit_ok`` for 7 cycles after each header it sends there. That is the
+round trip to the outer slices and back, through the slice's slot state and
+its ``admit_ok`` register. The slice's 12 cycles therefore hold a margin of 5
+cycles over the top's lockout. The header takes a FREE slot of an admissible
 pair, preferring a pair with no READY slot. The slot states are defined in the
 specification.
 

@@ -67,7 +67,7 @@ output FIFO.
      - 8
      - 2
    * - ADMIT_LOCKOUT
-     - 6 in the top, 12 in the slice's window
+     - 7 in the top, 12 in the slice's window
      - 3 (the round trip of the model)
    * - ADMIT_WINDOW
      - 128 + ADMIT_LOCKOUT + 8
@@ -151,7 +151,7 @@ them.
    beat per cycle, so a slow source lets the next frame reach the pair while the write goes on.
 #. A slot starts or restarts only after its last block has left the cipher. The issue logic
    waits 27 cycles after the slot's last bank read, the time from the read to the output FIFO.
-   One-beat bad LBAs can re-arm a slot every few cycles, because the top's lockout is 6 cycles
+   One-beat bad LBAs can re-arm a slot every few cycles, because the top's lockout is 7 cycles
    and the cipher latency is 26. Without the wait, the generation count of the slot could wrap
    while blocks of an early run are still in the cipher, and those blocks would pass the
    generation check of a later run. The wait costs at most 27 cycles after a re-arm.

@@ -394,12 +394,16 @@ beats are written.
 write of a whole LBA at one beat per cycle. ``ADMIT_LOCKOUT`` is the time after
 a header during which the top ignores the slice's ``admit_ok``, because the
 value it sees was computed before the header arrived. It covers the bus
-pipeline to the slice and back and the slice's own register, which is 6 cycles
-for the outer slices, and the top uses 6. The slice keeps its parameter at 12,
-so its window is 148 cycles and holds 6 cycles of margin beyond the 8. The
-issue time left is counted in whole blocks of three cycles. A header that
-arrives up to a lockout after ``admit_ok`` was computed is placed by the same
-test with the window shortened by the lockout.
+pipeline to the slice and back and the slice's two register stages, the slot
+state and ``admit_ok``. A header that the top dispatches in cycle 0 reaches an
+outer slice in cycle 3, the slot state changes for cycle 4 and ``admit_ok``
+for cycle 5, and the new value reaches the dispatch logic in cycle 8. The top
+therefore ignores ``admit_ok`` in cycles 1 to 7, and its ``ADMIT_LOCKOUT`` is
+7. The slice keeps its parameter at 12, so its window is 148 cycles and holds
+5 cycles of margin beyond the 8. The issue time left is counted in whole
+blocks of three cycles. A header that arrives up to a lockout after
+``admit_ok`` was computed is placed by the same test with the window shortened
+by the lockout.
 
 With back-to-back LBAs to one channel, the pairs are filled alternately two at
 a time and the cipher never waits for a bank. The guard that lets a write win
@@ -501,7 +505,7 @@ and its beats at one per cycle as they reach the head. A probe would cost one
 cycle per LBA, so when the header stands right behind the last beat of an LBA
 for another slice, its probe leaves together with that beat. A stream of LBAs
 to different channels then keeps one beat per cycle. After each header to a
-slice, that slice's ``admit_ok`` is ignored for ``ADMIT_LOCKOUT`` cycles (6).
+slice, that slice's ``admit_ok`` is ignored for ``ADMIT_LOCKOUT`` cycles (7).
 A key command at the head is sent to all eight slices in one cycle, and the
 top sets or clears the slot's bit in its 64-bit key-valid register. A waiting
 header blocks the queue, including key commands behind it.
@@ -711,9 +715,10 @@ gives 52.7% at these estimates. The width is set by the row of SRAMs and pin
 channels described below, and the height follows from the area. Until RTL
 freeze the layout flow derived the height from the synthesized cell area and
 the area that the scan flops add, grown by 16% for the clock tree and timing
-repair, which gave a core of 608 rows and 51.1% once routed. That growth
-proved larger than the routed slice needed, so the outline at RTL freeze below
-is taken from the routed area instead. The SRAMs take 7,174 um2, 30% of the
+repair, which gave a core of 608 rows and 51.1% once routed (the slice
+signed off at commit ``ce23a95``). That growth proved larger than the routed
+slice needed, so the outline at RTL freeze below is taken from the routed area
+instead. The SRAMs take 7,174 um2, 30% of the
 core. SRAM
 hold (50 ps in their Liberty) is met by clocking the SRAMs slightly ahead of
 the flops that launch into them, not by delay cells, since about 800 SRAM
@@ -741,10 +746,10 @@ reason from a report, a review or a failing test, and its commit names it.
 
 The frozen outline is derived from the routed slice of that RTL, whose
 standard cells and taps take 5,246 um2 without fill and whose SRAMs take
-7,174 um2 (``make check-floorplan-slice FLOORPLAN_STAGE=final`` on the layout
-of the slice's last sign-off). At 53% the core needs 23,434 um2. The width
-stays at 148.176 um, set by the row of SRAMs, so the height is 158.15 um, or
-586 rows of 0.27 um.
+7,174 um2 (``make check-floorplan-slice FLOORPLAN_STAGE=final`` on the
+608-row slice signed off at commit ``ce23a95``). At 53% the core needs
+23,434 um2. The width stays at 148.176 um, set by the row of SRAMs, so the
+height is 158.15 um, or 586 rows of 0.27 um.
 
 .. list-table::
    :header-rows: 1
@@ -823,8 +828,9 @@ marks, probe and valid bits, and the return of ``admit_ok`` and
 ``stat_abort``). M4 and M6 give 36.5 horizontal tracks per um of band height,
 and at half of them the trunk needs 18 um. The band is 40 um, twice that, to
 leave room for the rows of pipeline and branch registers and the turns down to
-the slice pins. The top's own 15,232 cells take 2,522 um2 at synthesis and
-3,666 um2 at placement (``top_place_04``), which fills about 6% of the band.
+the slice pins. The top's own 15,232 cells take 2,522 um2 in the first
+synthesis (RTL at commit ``548cebc``) and 3,666 um2 at placement
+(``top_place_04``), which fills about 6% of the band.
 
 Power
 =====

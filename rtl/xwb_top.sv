@@ -91,10 +91,11 @@ module xwb_top (
 );
 
   // admission round trip, counted for the outer slices (dispatch, trunk, branch out and back)
-  // a header decided in cycle 0 reaches slice 0 in cycle 3, its admit_ok register changes for cycle 4,
-  // and the change reaches the dispatch logic in cycle 7, so admit_ok is ignored in cycles 1 to 6
+  // a header decided in cycle 0 reaches slice 0 in cycle 3, its slot state changes for cycle 4 and its
+  // admit_ok register for cycle 5, and the change reaches the dispatch logic in cycle 8, so admit_ok
+  // is ignored in cycles 1 to 7
   localparam int FORWARD_STAGES = 3;
-  localparam int SLICE_ADMIT_STAGES = 1;
+  localparam int SLICE_ADMIT_STAGES = 2;
   localparam int RETURN_STAGES = 3;
   localparam int ADMIT_LOCKOUT = FORWARD_STAGES + SLICE_ADMIT_STAGES + RETURN_STAGES - 1;
 

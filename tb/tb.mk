@@ -6,7 +6,7 @@ TB_RTL := rtl/xwb_pkg.sv $(filter-out rtl/xwb_pkg.sv,$(sort $(wildcard rtl/*.sv)
 TB_FILES := $(TB_RTL) $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) tb/xwb_tb_pkg.sv tb/xwb_tb.sv
 TB_VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xwb_tb
 
-.PHONY: bench bench-build bench-four-state bench-phase bench-units bench-unit-mutants bench-contract-bad
+.PHONY: bench bench-build bench-four-state bench-phase bench-units bench-unit-mutants bench-contract-bad bench-admission-bad
 
 # the phase generator alone, at its own ports
 TB_PHASE_BUILD := $(TB_BUILD)/phase
@@ -86,6 +86,30 @@ bench-contract-bad:
 	  echo "bench-contract-bad: bound: FAIL, the rewrite run passes with the bound at beat 7"; status=1; \
 	fi; \
 	exit $$status
+
+# the top's admission lockout one cycle short, as it was while the slice's admit_ok was counted as one
+# register stage. A copy of the top with that value must lose an lba in the backpressure run, where a
+# good lba follows a short one into the last slot of an outer slice. The error limit is raised so that
+# the slice port checker does not stop the run before the loss shows at the channel
+TB_ADMISSION_BUILD := $(TB_BUILD)/admission
+bench-admission-bad:
+	@mkdir -p $(TB_ADMISSION_BUILD)
+	@sed 's/SLICE_ADMIT_STAGES = 2;/SLICE_ADMIT_STAGES = 1;/' rtl/xwb_top.sv > $(TB_ADMISSION_BUILD)/xwb_top.sv; \
+	if cmp -s rtl/xwb_top.sv $(TB_ADMISSION_BUILD)/xwb_top.sv; then \
+	  echo "bench-admission-bad: FAIL, the change does not apply to rtl/xwb_top.sv"; exit 1; \
+	fi; \
+	verilator $(TB_VERILATOR_FLAGS) --Mdir $(TB_ADMISSION_BUILD)/obj_dir $(filter-out rtl/xwb_top.sv,$(TB_FILES)) \
+	  $(TB_ADMISSION_BUILD)/xwb_top.sv > $(TB_ADMISSION_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(TB_ADMISSION_BUILD)/build.log; echo "bench-admission-bad: FAIL, not built"; exit 1; }; \
+	log=$(TB_ADMISSION_BUILD)/backpressure.log; \
+	timeout 300 $(TB_ADMISSION_BUILD)/obj_dir/Vxwb_tb +test=backpressure +period_ns=$(TB_PERIOD_NS) +verilator+error+limit+1000 \
+	  > $$log 2>&1; \
+	if grep -q 'not delivered' $$log && grep -v '^- ' $$log | tail -1 | grep -q '^BENCH FAIL'; then \
+	  echo "bench-admission-bad: pass, $$(grep -m1 'not delivered' $$log | sed 's/^BENCH ERROR at [0-9.]* ns: //')"; \
+	  grep -m1 'slice port: header without admit_ok' $$log | sed 's/^.*Assertion failed in /bench-admission-bad: also /'; \
+	else \
+	  echo "bench-admission-bad: FAIL, no lba lost in the backpressure run ($$(grep -v '^- ' $$log | tail -1))"; exit 1; \
+	fi
 
 bench-build: $(TB_BUILD)/obj_dir/Vxwb_tb
 
