@@ -116,14 +116,19 @@ puts [format "eco: %d ends stay below the setup aim of %.1f ps, worst hold %.1f 
 # buffer before its pin, up to three, as long as its setup in every mode and corner stays above
 # the level's floor. The new cells are legalized and their nets routed; the rest of the routing
 # stands.
-proc hold_ends {aim} {
+# An end whose path starts at an input port has an aim of its own.
+proc hold_ends {aim port_aim} {
   set ends {}
   foreach scene $::hold_scenes {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $aim \
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {max($aim, $port_aim)}] \
                     -group_path_count 5000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]
       set slack [get_property $path slack]
+      set from_port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
+      if {$slack >= ($from_port ? $port_aim : $aim)} {
+        continue
+      }
       if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
         dict set ends $name $slack
       }
@@ -143,13 +148,17 @@ proc end_slack {name min_max} {
 }
 
 if {$fix_parasitics ne "" && [info exists fix_hold_aim]} {
+  if {![info exists fix_port_hold_aim]} {
+    set fix_port_hold_aim $fix_hold_aim
+  }
   set padded 0
   set refused_ends {}
   global_route -start_incremental
 
   for {set round 0} {$round < 3} {incr round} {
-    set ends [hold_ends $fix_hold_aim]
-    puts [format "hold pass: round %d, %d ends below %.1f ps" $round [dict size $ends] $fix_hold_aim]
+    set ends [hold_ends $fix_hold_aim $fix_port_hold_aim]
+    puts [format "hold pass: round %d, %d ends below %.1f ps, %.1f ps from the input ports" $round [dict size $ends] \
+      $fix_hold_aim $fix_port_hold_aim]
     set progress 0
     dict for {name slack} $ends {
       if {$name in $refused_ends || [llength [get_pins -quiet $name]] != 1} {
@@ -184,7 +193,7 @@ if {$fix_parasitics ne "" && [info exists fix_hold_aim]} {
   if {$markers > 0} {
     fail_stage "$markers router violations are left after the hold pass"
   }
-  set left [hold_ends $fix_hold_aim]
+  set left [hold_ends $fix_hold_aim $fix_port_hold_aim]
   puts [format "hold pass: %d buffers, %d ends refused, %d ends stay below %.1f ps, worst hold %.1f ps" \
     $padded [llength $refused_ends] [dict size $left] $fix_hold_aim [worst_hold]]
 }
