@@ -5,9 +5,9 @@ set fix_stage 7_fix
 # worse than the router's extraction did, to the aim of +3 ps with 2 ps over it.
 set fix_hold_aim 5.0
 # Flat timing counts the input ports' budgets from the mean arrival of both levels' registers,
-# which stands earlier at FF than the top's own, so those ends are padded 10 ps further (flat
-# hold at FF read -4.6 ps at s_axis_tuser[16] where this pass had left at least +5 ps).
-set fix_port_hold_aim 15.0
+# which stands earlier at FF than the top's own, so those ends are padded 20 ps further. With
+# an aim of +15 ps here, flat hold at FF still read -2.4 ps at s_axis_tuser[35].
+set fix_port_hold_aim 25.0
 set fix_hold_buffer BUFx2_ASAP7_75t_R
 # a buffer that would take an end's setup below the functional aim of +10 ps is not kept
 set fix_hold_setup_floor 10.0
