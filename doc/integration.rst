@@ -495,7 +495,7 @@ group's own phase. The protocol allows for both:
    ``scan_en``. Then shift, applying ``scan_in[4g+c]`` and reading
    ``scan_out[4g+c]`` against the rising edges of ``scan_ph<g>``. The number
    of shifts is the longest chain in the chain map, 5,219 flops (chain 3) in
-   the layouts at the frozen outline.
+   the closing run's layouts.
 #. To capture, hold ``scan_en`` at 0 across exactly one rising edge of
    ``scan_ph3``. If that edge samples the change at time E, groups 0 to 3
    capture once at E + 5, E + 6, E + 7 and E + 8 ns, and shift again from
@@ -570,8 +570,8 @@ There are 16 chains, four in each group. Chain c of group g runs from
 ``scan_out[4g+c]``, and the chains of group 0 take the top's flops behind
 slice 1. No chain crosses a group, so no lockup latch is needed. The map of
 every chain, with its group, phase, length and inversions, is written by
-``make handoff`` (see Chain map). In the layouts at the frozen outline the
-chains hold these flops:
+``make handoff`` (see Chain map). In the closing run's layouts the chains
+hold these flops:
 
 .. list-table::
    :header-rows: 1
@@ -656,8 +656,8 @@ lower left corner, for the layouts at the frozen outline.
    * - M9
      - vertical
      - 1.8 um
-     - two straps under each bump column, at x = 50k + 23.26 and
-       50k + 27.26 um (k = 0 to 25), VSS in even columns and VDD in odd ones
+     - four straps under each bump column, centred at x = 50k + 19, 23, 27
+       and 31 um (k = 0 to 25), VSS in even columns and VDD in odd ones
    * - M8
      - horizontal
      - 1.6 um
@@ -673,8 +673,9 @@ lower left corner, for the layouts at the frozen outline.
      -
      - the slices' own grid and the rails of the top's rows
 
-Each bump column holds four bump points, at y = 25, 75, 125 and 175 um, where
-a 16 um pad covers the straps. The strip has 26 columns, so each rail has 52
+Each bump column is centred at x = 25 + 50k um and holds four bump points, at
+y = 25, 75, 125 and 175 um, where a 16 um pad covers the straps. The four
+straps span 13.8 um, 1.1 um inside the pad's edges. The strip has 26 columns, so each rail has 52
 bump points. The abstract gives each bump point as a port of class BUMP on M9.
 
 Power and IR drop

@@ -1,0 +1,43 @@
+Top: M9 straps under the bumps
+==============================
+
+Runs of 2026-12-27: layouts of the top rebuilt from the grid stage, and trials
+of the grid generator alone on the top's floorplan database.
+
+The grid script of release 1.0 asked for four M9 straps of 1.8 um under each
+bump column at a 2.0 um pitch. The layout, the abstract and the integration
+notes held two, at x = 50k + 23.26 and 50k + 27.26 um: the grid generator
+had dropped the second and the fourth without a message. The gaps of 0.2 um
+also broke the deck, which wants 1 um between wide M9 edges (M9.S.8, and the
+LEF's spacing table for widths from 1 um at a run length over 1.8 um), so a
+repair of the gaps alone was tried first: five straps at a 2.8 um pitch,
+1.0 um apart, which fit the 16 um pad. The layout held straps 1, 3 and 5.
+
+Trials of the generator with five straps of 1.8 um and only M8 below gave:
+
+===========  ========================
+gap (um)     straps kept per column
+===========  ========================
+1.0 to 2.0   every other one
+2.1 to 2.5   all five
+===========  ========================
+
+The generator keeps a strap only more than 2.0 um from the one before it,
+which is stricter than the deck. The offsets of ``add_pdn_stripe`` name a
+strap's centre line from the core's corner (2.16 um in), while the script had
+counted them as edges from the die's corner, so the straps of 1.0 stood
+1.16 um east of the column's centre.
+
+Choice
+------
+
+The bump pad is 16 um wide and M9 carries no signal at the top, so the straps
+take what the pad and the rules leave: 1.8 um wide (the deck allows 2 um at
+most) with gaps of 2.2 um, four of them at a 4.0 um pitch, which span 13.8 um,
+centred on the column at x = 25 + 50k um, 1.1 um inside the pad's edges. Each
+bump carries about 9 mA at 1.25 times the functional power (258 mW of the
+closing run of 1.0 at 0.7 V, over 52 bumps a rail). The layout holds 104 M9
+straps, four under each of the 26 columns, at x = 50k + 19, 23, 27 and 31 um.
+
+The straps changed the placement too, so the top's layout of this grid is a
+new one; the figures below are its own.
