@@ -121,10 +121,15 @@ for {set group 0} {$group < 4} {incr group} {
   set mux [net_driver [$block findNet "clk_group\[$group\]"]]
   set mux [$mux getInst]
   set aim [expr {$core_mean - [pin_arrival [$mux findITerm $mux_clock_pins]] + [pin_arrival [$mux findITerm $mux_phase_pin]]}]
-  set pins [register_clock_pins [$block findNet "scan_phase\[$group\]"]]
-  set count [delay_clock_pins $pins $aim $clock_delay_buffer scan_enable_clock_$group]
-  puts [format "clock: %d scan enable registers of phase %d at %.1f ps behind %d buffers, aim %.1f ps" \
-    [llength $pins] $group [pin_arrival [lindex $pins 0]] $count $aim]
+  # Each register gets a chain of its own at its place, since the registers of one phase may
+  # stand hundreds of microns apart and a shared chain's tail then skews them (150 ps in group 3).
+  set name scan_enable_clock_$group
+  foreach pin [register_clock_pins [$block findNet "scan_phase\[$group\]"]] {
+    set count [delay_clock_pins [list $pin] $aim $clock_delay_buffer $name]
+    puts [format "clock: scan enable register %s of phase %d at %.1f ps behind %d buffers, aim %.1f ps" \
+      [[$pin getInst] getName] $group [pin_arrival $pin] $count $aim]
+    set name scan_enable_clock_${group}_[incr chains($group)]
+  }
 }
 global_connect
 detailed_placement
