@@ -514,7 +514,7 @@ Tester timing
 The tester runs a 4 ns cycle, one period of each phase, and times every port
 from the moment the port's phase reaches the block's registers. That moment is
 the ``scan_clk`` edge that raises the phase plus the phase's latency in the
-table under Latency (1,059 to 1,096 ps at SS and 639 to 699 ps at FF).
+table under Latency (means of 1,083 to 1,145 ps at SS and 655 to 715 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -689,9 +689,10 @@ counts 3 mW when active and 0.5 mW in shift. IR drop covers the functional
 and shift modes. The capture mode has no IR results, because
 ``make ir-drop`` does not run it.
 
-The figures below come from ``make ir-drop`` on the layouts of the closing
-run, with the functional power of each level taken from the workload activity
-of its sign-off run. Power is given in mW at the mode's own level, before the
+The figures below come from ``make ir-drop`` on trial layout L7, whose final
+databases equal those of the release run of commit ``307f762``, with the
+functional power of each level taken from the workload activity of its
+sign-off run. Power is given in mW at the mode's own level, before the
 factor of 1.25.
 
 .. list-table::
@@ -708,14 +709,14 @@ factor of 1.25.
      - 15.23
      - 15.00
      - 30.23
-     - 16.41
-     - 258.28
+     - 16.93
+     - 258.81
    * - shift
      - 11.59
      - 2.50
      - 14.09
-     - 9.70
-     - 122.44
+     - 10.04
+     - 122.78
    * - capture
      - not run
      - not run
@@ -737,13 +738,13 @@ The drops below are those of the worse rail
      - result
    * - functional
      - 0.29%
-     - 2.03%
-     - 2.32%
+     - 1.84%
+     - 2.14%
      - pass
    * - shift
      - 0.10%
-     - 0.95%
-     - 1.06%
+     - 0.87%
+     - 0.97%
      - pass
 
 The worst nodes are at the supply pins of slices 2 and 3 in the top (VDD at

@@ -31,25 +31,25 @@ slice is a hardened partition, laid out once and placed eight times.
      - ``u_slice0`` to ``u_slice7``
      - bank pairs, key RAM, slot table, tweak engine, cipher, output
      - 27,000
-     - 23,890
+     - 25,192
      - 5
    * - ``xwb_top``
      - one
      - ingress queue and bus, AHB-Lite registers, crossings, clock muxes,
        scan phase generator
      - 13,000
-     - 15,232
+     - 15,093
      - 0
    * - total
      -
      -
      - 229,000
-     - 206,352
+     - 216,629
      - 40
 
-The synthesis figures are those of the first synthesis of the RTL at commit
-``548cebc``, with eight cipher stages, and count the top's own cells without
-the slices. The sign-off limits on cell counts (54,000 per slice and 26,000
+The synthesis figures are those of the release run of commit ``307f762``, as
+sign-off counts them: the slice without its SRAMs and the top's
+own cells without the slices. The sign-off limits on cell counts (54,000 per slice and 26,000
 for the top) are twice these estimates. They bound the growth of synthesis,
 and the estimates themselves are compared with the placed counts in the
 README. The ports and every rule that can be seen at them are given in the
@@ -1007,7 +1007,9 @@ Release 1.0 is commit ``11868f6``. One ``make signoff`` from a clean checkout
 of that commit rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS
 at the slice and at the top in all three modes, and every check of its own
 listed above passed; the sign-off of each level with the release bars then
-ran on the same layouts (see the README for the verdicts and figures).
+ran on the same layouts. Release 1.0.1 is not declared yet: the release run
+of commit ``307f762`` failed the own skew check in shift group 3 (see the
+README for its verdicts and figures).
 
 Documents
 =========

@@ -179,6 +179,20 @@ proved lemma would leave the step from it to equivalence to the reading of the
 two lines that use ``alloc_slot``. An undecided proof is not a pass: mutant 29
 survives.
 
+A fourth attempt states the sequence at the slice's own ports. The mutant
+differs at the slice's pins only under a header right behind the previous
+LBA's last beat, and the interface (section Headers at a slice) now says that
+the slice forbids such a header: the previous slot is then still RECEIVING and
+the placement follows no rule of the slot table. The slice port checker
+asserts the rule (``header_apart_from_last_beat``) in every bench run on the
+RTL, and ``make bench-contract-bad`` shows it firing on a copy of the dispatch
+logic that sends the probe with the last beat. No bench drives the forbidden
+sequence, so the mutant stays uncaught by design, and it stays listed as a
+survivor. The checker's other new assertion, ``header_admitted``, found a
+fault of the top's admission lockout in a directed case
+(``runs/admission_lockout.rst``), which is fixed; the top's mutant draw of the
+fixed RTL left the same five survivors.
+
 Equivalence-tool jobs
 ---------------------
 

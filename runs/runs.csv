@@ -60,3 +60,17 @@ closing2_flat_func_slow,2026-12-26,11868f6,xwb_top,flat,0.009,,0.029,,,,
 closing2_flat_func_fast,2026-12-26,11868f6,xwb_top,flat,0.204,,0.007,,,,
 closing2_flat_shift_slow,2026-12-26,11868f6,xwb_top,flat,0.025,,0.023,,,,
 closing2_flat_shift_fast,2026-12-26,11868f6,xwb_top,flat,0.297,,0.007,,,,
+trial_L5_flat_func_fast,2026-12-27,6a0ac3b,xwb_top,flat,0.221,,-0.005,,,,
+trial_L6_flat_func_fast,2026-12-27,2f840ef,xwb_top,flat,0.221,,-0.002,,,,
+trial_L7_top_signoff_slack,2026-12-27,9f6884a,xwb_top,7_fix,0.016,,0.005,,,4003,
+trial_L7_flat_func_slow,2026-12-27,9f6884a,xwb_top,flat,0.017,,0.029,,,,
+trial_L7_flat_func_fast,2026-12-27,9f6884a,xwb_top,flat,0.218,,0.004,,,,
+release_307f762_slice,2026-12-27,307f762,xwb_slice,signoff,0.030,0.000,0.007,,0,5140,52.9
+release_307f762_flat_func_slow,2026-12-27,307f762,xwb_top,flat,0.017,,0.029,,,,
+release_307f762_flat_func_fast,2026-12-27,307f762,xwb_top,flat,0.218,,0.004,,,,
+release_307f762_flat_shift_slow,2026-12-27,307f762,xwb_top,flat,0.153,,0.027,,,,
+release_307f762_flat_shift_fast,2026-12-27,307f762,xwb_top,flat,0.299,,0.007,,,,
+trial_L9_flat_func_slow,2026-12-27,77910bb,xwb_top,flat,0.016,,0.029,,,,
+trial_L9_flat_func_fast,2026-12-27,77910bb,xwb_top,flat,0.219,,0.002,,,,
+trial_L9_flat_shift_slow,2026-12-27,77910bb,xwb_top,flat,0.148,,0.025,,,,
+trial_L9_flat_shift_fast,2026-12-27,77910bb,xwb_top,flat,0.300,,0.007,,,,

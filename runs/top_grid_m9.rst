@@ -41,3 +41,35 @@ straps, four under each of the 26 columns, at x = 50k + 19, 23, 27 and 31 um.
 
 The straps changed the placement too, so the top's layout of this grid is a
 new one; the figures below are its own.
+
+On the first layout of this grid (L5), sign-off's grid check passed (7 of 7
+items), as did its lvs check (7 of 7) and its drc check (3 of 3, on 577 of the
+die's 2,882 windows). The hand-off's abstract step, run on the layout that the
+release candidate builds, gave 52 bump points a rail, each covering four
+straps (for example x = 1,268.1 to 1,281.9 um at y = 17 to 33 um)::
+
+    abstract: VDD pin takes 19 M8 straps
+    abstract: VSS pin takes 20 M8 straps
+    abstract: VDD has 52 bump points
+    abstract: VSS has 52 bump points
+
+IR drop
+-------
+
+``make ir-drop`` on trial layout L7, whose final databases equal those of the
+release run of ``307f762``, against the closing run of release 1.0 with its two
+straps a column (drop at 1.25 times each mode's power, VDD, share of 0.7 V):
+
+=======  ============  ============  ============  ============
+mode     top, 1.0      top, L7       sum, 1.0      sum, L7
+=======  ============  ============  ============  ============
+func     2.03%         1.84%         2.32%         2.14%
+shift    0.95%         0.87%         1.06%         0.97%
+=======  ============  ============  ============  ============
+
+The worst nodes stay at the supply pins of slices 2 and 3 (12.91 mV on VDD at
+u_slice2, 12.63 mV on VSS at u_slice3 in the functional mode), so the path
+from the bumps to the slices' M6 pins through M7 and M8 still carries most of
+the drop, and the doubled M9 took a tenth of it. The release run's own
+``make ir-drop`` follows its top sign-off and had not run when this was
+written.

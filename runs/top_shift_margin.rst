@@ -58,3 +58,34 @@ now stands at x = 922 um, within the span of its loads (822 to 1,150 um).
 Flat timing of the rebuilt top, shift mode at SS: worst setup +153 ps, on an
 abort flag from slice 7 into its branch, and the group-3 enable no longer
 among the worst paths.
+
+Skew of the phase-3 registers
+-----------------------------
+
+The release run of ``307f762`` passed every sign-off check that had ended
+when its own skew check failed shift group 3 in both scan modes::
+
+    FAIL shift slow 3: skew 0.166 ns over 0.100 (u_scan_enable.west_scan_en$_DFF_P_/CLK to u_scan_enable.group_stage[3]$_DFF_P_/CLK)
+    FAIL shift fast 3: skew 0.150 ns over 0.100 (u_scan_enable.west_scan_en$_DFF_P_/CLK to u_scan_enable.group_stage[3]$_DFF_P_/CLK)
+
+Both registers sit on ``scan_ph3``, and the clock stage gave them one delay
+chain, placed at the first of them. With the group-3 register moved to
+x = 922 um and ``west_scan_en`` at x = 536 um, the chain's tail ran between
+them, and the two clocks parted by 150 to 166 ps. The clock stage now builds a chain for each scan
+enable register at its own place, each aimed at the same arrival.
+
+The top rebuilt with a chain for each register (trial L9, flow of ``77910bb``)
+passed the skew check in every mode and corner (``make flat-timing`` and
+``make clock-skew`` on its layouts). Shift group 3 now reads 38 ps at SS and
+28 ps at FF, the phase offsets 0.947 to 1.046 ns, and flat timing gives:
+
+=======  ======  ==============  ==============
+mode     corner  L7 (ps)         L9 (ps)
+=======  ======  ==============  ==============
+func     slow    +17 / +29       +16 / +29
+func     fast    +218 / +4       +219 / +2
+shift    slow    +153 / +27      +148 / +25
+shift    fast    +299 / +7       +300 / +7
+=======  ======  ==============  ==============
+
+(worst setup / hold; capture equals shift.) L7 is the layout of ``307f762``.
