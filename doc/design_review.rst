@@ -13,14 +13,18 @@ fix that was made is part of the specification, and a row whose fix is not
 made says so. Bench runs are named by their plusargs name (``+test=NAME``),
 and the project's own checks by their make target.
 
-At release 1.0 (commit ``11868f6``) the bench runs and RTL assertions named
-below ran in both sign-offs of the closing run (``make signoff`` from a clean
-checkout), as did sign-off's ir, slack, size and crossings checks; its own
-checks ran ``check-floorplan``, ``check-scan``, ``check-cells``,
-``flat-timing``, ``clock-skew`` and ``ir-drop``. ``make bench-phase`` passed
-in a CI run of the same commit, and both ordering models (``make model``)
-passed on it (203,317 and 1,371,492 states). Rows S8 and S9 were made later
-and each has a check of its own.
+In the release run of commit ``307f762`` (``make signoff`` from a clean
+clone, with the release bars) the bench runs and RTL assertions named below
+ran in both sign-offs, and passed in both; sign-off's size and crossings
+checks passed at both levels, and its ir and slack checks at the slice and its
+slack check at the top. Of its own checks, ``check-floorplan``,
+``check-scan``, ``check-cells`` and ``flat-timing`` passed and ``clock-skew``
+failed on shift group 3, for a cause outside these rows; ``ir-drop`` had not
+run when this was written. The bad cases of rows S8 and S9 (``make
+bench-contract-bad``, ``make bench-admission-bad``) and ``make bench-phase``
+passed in a CI run of the same commit. Both ordering models (``make model``)
+passed at release 1.0 (203,317 and 1,371,492 states) and were not run again,
+since the models did not change.
 
 .. list-table::
    :header-rows: 1

@@ -89,3 +89,12 @@ shift    fast    +299 / +7       +300 / +7
 =======  ======  ==============  ==============
 
 (worst setup / hold; capture equals shift.) L7 is the layout of ``307f762``.
+
+The same shared chain failed the top's sign-off in its electrical check, in
+every mode and corner: the clock pin of ``u_scan_enable.group_stage[3]`` saw
+a slew of 0.538 ns at SS (0.473 ns at FF) against 0.32 ns, at the far end of
+the chain's tail. Every other check of the top that had ended by then passed,
+slack among them (54 of 54). On L9 sign-off's slack check passed (setup
++14.0 ps, hold +5.7 ps), and its electrical reports of the functional mode at
+every corner and of shift at TT and FF put the worst slew at 0.247 ns, on a
+data pin.
