@@ -95,6 +95,11 @@ stop_lanes() {
     exit 143
 }
 
+# free disk beside the build, at the start and the end: a full disk fails steps with no other sign
+disk_free() {
+    df -h --output=avail "$out" | tail -1 | tr -d ' '
+}
+echo "ci: $(disk_free) free on the build's disk at the start"
 echo "ci: $cores cores; lanes top ($top_threads threads), benches ($bench_threads), layout ($layout_threads)"
 lane_pids=()
 trap stop_lanes INT TERM
@@ -138,6 +143,7 @@ for lane in top benches layout; do
     done
 done
 
+echo "ci: $(disk_free) free on the build's disk at the end"
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
