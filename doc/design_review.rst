@@ -13,14 +13,12 @@ fix that was made is part of the specification, and a row whose fix is not
 made says so. Bench runs are named by their plusargs name (``+test=NAME``),
 and the project's own checks by their make target.
 
-In the release run of commit ``307f762`` (``make signoff`` from a clean
-clone, with the release bars) the bench runs and RTL assertions named below
-ran in both sign-offs, and passed in both; sign-off's size and crossings
-checks passed at both levels, and its ir and slack checks at the slice and its
-slack check at the top. Of its own checks, ``check-floorplan``,
-``check-scan``, ``check-cells`` and ``flat-timing`` passed and ``clock-skew``
-failed on shift group 3, for a cause outside these rows; ``ir-drop`` had not
-run when this was written. The bad cases of rows S8 and S9 (``make
+In the release run of 1.0.1 (``make signoff`` from a clean clone of commit
+``f7a1e50``, with the release bars) the bench runs and RTL assertions named
+below ran in both sign-offs and passed in both, and both levels ended in
+SIGNOFF PASS. Of its own checks, ``check-floorplan``, ``check-reset-x``,
+``check-scan``, ``check-cells``, ``flat-timing``, ``clock-skew`` and
+``ir-drop`` passed. The bad cases of rows S8 and S9 (``make
 bench-contract-bad``, ``make bench-admission-bad``) and ``make bench-phase``
 passed in a CI run of the same commit. Both ordering models (``make model``)
 passed at release 1.0 (203,317 and 1,371,492 states) and were not run again,

@@ -28,8 +28,8 @@ layer up to M9, so no chip signal can pass over it.
      - ``scan_clk`` and its phases
 
 The clock and scan figures below come from flat timing of the layouts of the
-closing run (``make signoff`` from a clean checkout of commit ``11868f6``),
-read with ``make clock-latency`` and ``make clock-skew``.
+release run of 1.0.1 (``make signoff`` from a clean clone of commit
+``f7a1e50``), read with ``make clock-latency`` and ``make clock-skew``.
 
 Clocks
 ======
@@ -85,7 +85,7 @@ block's clock pin. Each register's arrival is taken midway between its early
 and late arrival under 5% OCV. A scan phase is counted from the ``scan_clk``
 edge that raises it, so its latency includes the phase generator and the
 delay that the layout adds to each phase. The SRAMs' clock pins are not
-counted. The figures come from flat timing of the closing run's layouts
+counted. The figures come from flat timing of the release run's layouts
 (``make flat-timing``), which timed both levels read flat with their
 extracted parasitics and each clock pin driven by a ``BUFx2_ASAP7_75t_R``.
 Flat timing runs at the slow (SS) and fast (FF) corners only, so no typical
@@ -107,69 +107,69 @@ figure is given.
    * - ``clk_core``
      - functional
      - 64,515
-     - 645.5
-     - 626.5, 666.8
-     - 40.2
-     - 402.3
-     - 380.2, 417.7
-     - 37.5
+     - 694.5
+     - 676.6, 711.3
+     - 34.7
+     - 427.9
+     - 411.7, 449.4
+     - 37.8
    * - ``hclk``
      - functional
      - 481
-     - 426.6
-     - 422.2, 430.4
-     - 8.1
-     - 262.0
-     - 259.2, 275.3
-     - 16.1
+     - 450.1
+     - 445.9, 459.4
+     - 13.4
+     - 277.9
+     - 274.3, 287.2
+     - 12.8
    * - ``scan_clk``
      - every mode
      - 2
-     - 153.8
-     - 153.8, 153.8
+     - 73.9
+     - 73.9, 73.9
      - 0.0
-     - 80.2
-     - 80.2, 80.2
+     - 39.2
+     - 39.2, 39.2
      - 0.0
    * - ``scan_ph0``
      - shift, capture
      - 20,879
-     - 1,082.6
-     - 1,068.6, 1,106.3
-     - 37.7
-     - 654.6
-     - 633.3, 670.1
-     - 36.9
+     - 1,083.4
+     - 1,067.0, 1,139.5
+     - 72.6
+     - 663.8
+     - 640.0, 699.0
+     - 59.1
    * - ``scan_ph1``
      - shift, capture
      - 14,707
-     - 1,138.0
-     - 1,131.8, 1,174.1
-     - 42.2
-     - 698.0
-     - 689.0, 705.8
-     - 16.8
+     - 1,129.7
+     - 1,123.5, 1,161.1
+     - 37.5
+     - 705.3
+     - 695.9, 713.2
+     - 17.2
    * - ``scan_ph2``
      - shift, capture
      - 14,707
-     - 1,108.5
-     - 1,102.8, 1,120.9
-     - 18.1
-     - 665.0
-     - 639.7, 672.3
-     - 32.6
+     - 1,093.6
+     - 1,086.5, 1,123.3
+     - 36.8
+     - 652.7
+     - 641.4, 661.5
+     - 20.1
    * - ``scan_ph3``
      - shift, capture
      - 14,708
-     - 1,145.2
-     - 1,138.8, 1,161.3
-     - 22.5
-     - 715.3
-     - 669.5, 723.0
-     - 53.5
+     - 1,105.2
+     - 1,099.3, 1,137.6
+     - 38.3
+     - 688.0
+     - 667.3, 694.9
+     - 27.7
 
 ``clk_core`` reaches 58,824 registers in the slices and 5,691 in the top.
-The two means differ by 8.0 ps at SS and 7.5 ps at FF, with the slices later,
+The two means differ by 4.2 ps at SS and 9.2 ps at FF, with the top later,
 so both levels are clocked around one mean arrival. ``scan_clk`` clocks only
 the two flops of the phase generator. In functional mode the phases reach only
 the scan-enable registers, and their figures are not given.
@@ -195,25 +195,25 @@ arrivals.
      - shift and capture, SS
      - shift and capture, FF
    * - 0
-     - 40
-     - 37
-     - 38
-     - 37
+     - 35
+     - 32
+     - 73
+     - 59
    * - 1
      - 14
      - 17
-     - 42
+     - 38
      - 17
    * - 2
-     - 13
      - 16
-     - 18
-     - 33
+     - 19
+     - 37
+     - 20
    * - 3
+     - 14
      - 15
-     - 16
-     - 23
-     - 54
+     - 38
+     - 28
 
 In the scan modes each phase group must be clocked 1.0 ns after the one
 before, within 100 ps, measured between the groups' mean arrivals:
@@ -226,14 +226,14 @@ before, within 100 ps, measured between the groups' mean arrivals:
      - SS (ns)
      - FF (ns)
    * - ``scan_ph0`` to ``scan_ph1``
-     - 1.055
-     - 1.043
+     - 1.046
+     - 1.041
    * - ``scan_ph1`` to ``scan_ph2``
-     - 0.970
-     - 0.967
+     - 0.964
+     - 0.947
    * - ``scan_ph2`` to ``scan_ph3``
-     - 1.037
-     - 1.050
+     - 1.012
+     - 1.035
 
 Driving the clocks
 ------------------
@@ -495,7 +495,7 @@ group's own phase. The protocol allows for both:
    ``scan_en``. Then shift, applying ``scan_in[4g+c]`` and reading
    ``scan_out[4g+c]`` against the rising edges of ``scan_ph<g>``. The number
    of shifts is the longest chain in the chain map, 5,219 flops (chain 3) in
-   the closing run's layouts.
+   the layouts of the release run of 1.0.1.
 #. To capture, hold ``scan_en`` at 0 across exactly one rising edge of
    ``scan_ph3``. If that edge samples the change at time E, groups 0 to 3
    capture once at E + 5, E + 6, E + 7 and E + 8 ns, and shift again from
@@ -514,7 +514,7 @@ Tester timing
 The tester runs a 4 ns cycle, one period of each phase, and times every port
 from the moment the port's phase reaches the block's registers. That moment is
 the ``scan_clk`` edge that raises the phase plus the phase's latency in the
-table under Latency (means of 1,083 to 1,145 ps at SS and 655 to 715 ps at FF).
+table under Latency (means of 1,083 to 1,130 ps at SS and 652 to 706 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +570,8 @@ There are 16 chains, four in each group. Chain c of group g runs from
 ``scan_out[4g+c]``, and the chains of group 0 take the top's flops behind
 slice 1. No chain crosses a group, so no lockup latch is needed. The map of
 every chain, with its group, phase, length and inversions, is written by
-``make handoff`` (see Chain map). In the closing run's layouts the chains
-hold these flops:
+``make handoff`` (see Chain map). In the layouts of the release run of 1.0.1
+the chains hold these flops:
 
 .. list-table::
    :header-rows: 1
@@ -689,8 +689,8 @@ counts 3 mW when active and 0.5 mW in shift. IR drop covers the functional
 and shift modes. The capture mode has no IR results, because
 ``make ir-drop`` does not run it.
 
-The figures below come from ``make ir-drop`` on trial layout L7, whose final
-databases equal those of the release run of commit ``307f762``, with the
+The figures below come from ``make ir-drop`` in the release run of 1.0.1
+(commit ``f7a1e50``), with the
 functional power of each level taken from the workload activity of its
 sign-off run. Power is given in mW at the mode's own level, before the
 factor of 1.25.
@@ -709,14 +709,14 @@ factor of 1.25.
      - 15.23
      - 15.00
      - 30.23
-     - 16.93
-     - 258.81
+     - 17.04
+     - 258.91
    * - shift
      - 11.59
      - 2.50
      - 14.09
-     - 10.04
-     - 122.78
+     - 10.09
+     - 122.83
    * - capture
      - not run
      - not run

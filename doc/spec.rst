@@ -47,7 +47,7 @@ slice is a hardened partition, laid out once and placed eight times.
      - 216,629
      - 40
 
-The synthesis figures are those of the release run of commit ``307f762``, as
+The synthesis figures are those of the release run of commit ``f7a1e50``, as
 sign-off counts them: the slice without its SRAMs and the top's
 own cells without the slices. The sign-off limits on cell counts (54,000 per slice and 26,000
 for the top) are twice these estimates. They bound the growth of synthesis,
@@ -1007,9 +1007,15 @@ Release 1.0 is commit ``11868f6``. One ``make signoff`` from a clean checkout
 of that commit rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS
 at the slice and at the top in all three modes, and every check of its own
 listed above passed; the sign-off of each level with the release bars then
-ran on the same layouts. Release 1.0.1 is not declared yet: the release run
-of commit ``307f762`` failed the own skew check in shift group 3 (see the
-README for its verdicts and figures).
+ran on the same layouts.
+
+Release 1.0.1 is commit ``f7a1e50``, on the same outline, clocks and targets.
+One ``make signoff`` from a clean clone of that commit, placed where the
+sign-off command finds the locked limits, rebuilt both levels from synthesis
+to GDS, signed off each level with the release bars and the lock compared
+(SIGNOFF PASS at the slice and at the top), passed every check of its own
+listed above, and ended with the hand-off, whose manifest names that commit.
+The README gives its figures.
 
 Documents
 =========

@@ -74,3 +74,9 @@ trial_L9_flat_func_slow,2026-12-27,77910bb,xwb_top,flat,0.016,,0.029,,,,
 trial_L9_flat_func_fast,2026-12-27,77910bb,xwb_top,flat,0.219,,0.002,,,,
 trial_L9_flat_shift_slow,2026-12-27,77910bb,xwb_top,flat,0.148,,0.025,,,,
 trial_L9_flat_shift_fast,2026-12-27,77910bb,xwb_top,flat,0.300,,0.007,,,,
+release_f7a1e50_slice,2026-12-27,f7a1e50,xwb_slice,signoff,0.030203,,0.007304,,0,5139.7,52.9
+release_f7a1e50_top,2026-12-27,f7a1e50,xwb_top,signoff,0.014038,,0.005689,,0,4033.6,
+release_f7a1e50_flat_func_slow,2026-12-27,f7a1e50,xwb_top,flat,0.016,,0.029,,,,
+release_f7a1e50_flat_func_fast,2026-12-27,f7a1e50,xwb_top,flat,0.219,,0.002,,,,
+release_f7a1e50_flat_shift_slow,2026-12-27,f7a1e50,xwb_top,flat,0.148,,0.025,,,,
+release_f7a1e50_flat_shift_fast,2026-12-27,f7a1e50,xwb_top,flat,0.300,,0.007,,,,

@@ -98,3 +98,28 @@ slack among them (54 of 54). On L9 sign-off's slack check passed (setup
 +14.0 ps, hold +5.7 ps), and its electrical reports of the functional mode at
 every corner and of shift at TT and FF put the worst slew at 0.247 ns, on a
 data pin.
+
+Release run of ``f7a1e50``
+--------------------------
+
+The release run of 1.0.1 (``make signoff`` from a clean clone of
+``f7a1e50``, whose flow equals that of ``77910bb``) built final databases
+equal to those of L9 (the same DEF at both levels). Its own skew check passed
+in every mode and corner, shift group 3 at 38 ps at SS and 28 ps at FF, and
+the phase offsets lay between 0.947 and 1.046 ns. Flat timing of its layouts
+read the L9 figures above. The top's sign-off with the release bars passed
+every check (SIGNOFF PASS, ``runs/signoff_xwb_top.txt``):
+
+=================  ===================  ===================
+mode               setup at SS (ps)     hold at FF (ps)
+=================  ===================  ===================
+func               +14.0                +5.7
+shift, capture     +138.9               +8.9
+=================  ===================  ===================
+
+The worst shift path at SS runs from ``u_slice6/stat_abort`` to the abort
+flag of branch 6 (``u_bus_pipeline.g_branch[6].u_branch.abort_captured``), no
+longer through a scan enable. The top's shift and capture setup at SS went
+from +25.4 ps in release 1.0 to +138.9 ps. The electrical check put the worst
+slew at 0.247 ns at SS in every mode (``load_slew14270/A``, a data pin),
+against 0.32 ns.
