@@ -70,6 +70,11 @@ shift    0.95%         0.87%         1.06%         0.97%
 The worst nodes stay at the supply pins of slices 2 and 3 (12.91 mV on VDD at
 u_slice2, 12.63 mV on VSS at u_slice3 in the functional mode), so the path
 from the bumps to the slices' M6 pins through M7 and M8 still carries most of
-the drop, and the doubled M9 took a tenth of it. The release run's own
-``make ir-drop`` follows its top sign-off and had not run when this was
-written.
+the drop, and the doubled M9 took a tenth of it.
+
+The release run of 1.0.1 (``make signoff`` from a clean clone of
+``f7a1e50``, whose top has the same grid) read the same drops in its own
+``make ir-drop`` (functional top 1.84%, sum 2.14%; shift top 0.87%, sum
+0.97%), and sign-off's grid and ir checks passed on its top, the ir check at
+1.46% (VDD) at the workload's power against its bar of 2%
+(``runs/signoff_xwb_top.txt``, ``runs/release_101.rst``).
