@@ -31,10 +31,11 @@ synth-top:
 	grep -h 'FLOW-04[0-2]' $(TOP_SYNTH)/synth.log
 	cat $(TOP_SYNTH)/thresholds.txt
 
-# the layouts' netlists follow the RTL and the synthesis script
-$(SLICE_SYNTH)/synth.v: $(RTL_FILES) tools/synth.tcl
+# the layouts' netlists follow the RTL, the synthesis script and the constraints with the grade's period
+SYNTH_CONSTRAINTS := constraints/grades.txt constraints/xwb_grade.sdc constraints/xwb_derates.sdc
+$(SLICE_SYNTH)/synth.v: $(RTL_FILES) tools/synth.tcl $(SYNTH_CONSTRAINTS) $(wildcard constraints/xwb_slice_*.sdc)
 	$(MAKE) --no-print-directory synth-slice
-$(TOP_SYNTH)/synth.v: $(RTL_FILES) tools/synth.tcl
+$(TOP_SYNTH)/synth.v: $(RTL_FILES) tools/synth.tcl $(SYNTH_CONSTRAINTS) $(wildcard constraints/xwb_top_*.sdc)
 	$(MAKE) --no-print-directory synth-top
 
 # the checker refuses links and inputs in its own folder, so it runs in the real
@@ -68,3 +69,58 @@ equiv-slice-placed:
 	  --remove-port scan_out --findings $(EQUIV_PLACED_RUN)/in/ref.findings -o $(EQUIV_PLACED_RUN)/in/ref.v $(RTL_FILES) > $(EQUIV_PLACED_RUN)/ref.log 2>&1
 	sed -e "s|@LIBERTY@|$(quoted_liberty)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv/xwb_slice_placed.yaml > $(EQUIV_PLACED_RUN)/job.yaml
 	cd $(EQUIV_PLACED_RUN) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status
+
+# release 1.0.1: grade 1200 has to build exactly its RTL, so both levels are synthesized from its
+# own tree by its own script and compared with the current netlists, netlist against netlist
+RELEASE_COMMIT := f7a1e50
+RELEASE_RUN = $(BUILD)/equiv_release
+RELEASE_BAD_RUN = $(BUILD)/equiv_release_bad
+RELEASE_TREE = $(RELEASE_RUN)/release_tree
+RELEASE_RTL = rtl/xwb_pkg.sv $(filter-out rtl/xwb_pkg.sv,$(sort $(filter %.sv,$(shell git ls-tree --name-only $(RELEASE_COMMIT) rtl/ 2>/dev/null))))
+RELEASE_SLICE = $(RELEASE_TREE)/synth/xwb_slice/synth.v
+RELEASE_TOP = $(RELEASE_TREE)/synth/xwb_top/synth.v
+release_job = sed -e "s|@LIBERTY@|$(quoted_liberty)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv/$(1) > $(2)/job.yaml
+
+.PHONY: release-commit equiv-release equiv-release-bad
+
+release-commit:
+	@test "$(GRADE)" = 1200 || { echo "equiv-release: grade $(GRADE) is not bound to the RTL of release 1.0.1, only grade 1200 is" >&2; exit 1; }
+	@git cat-file -e '$(RELEASE_COMMIT)^{commit}' 2>/dev/null || { echo "equiv-release: commit $(RELEASE_COMMIT) (release 1.0.1, tag v1.0.1) is not in this repository; fetch it first" >&2; exit 1; }
+
+$(RELEASE_TREE)/extracted: | release-commit
+	rm -rf $(RELEASE_TREE)
+	mkdir -p $(RELEASE_TREE)
+	git archive $(RELEASE_COMMIT) rtl tools constraints | tar -x -C $(RELEASE_TREE)
+	touch $@
+
+# run inside the tree, where the script finds the release's constraints
+$(RELEASE_TREE)/synth/%/synth.v: $(RELEASE_TREE)/extracted
+	mkdir -p $(RELEASE_TREE)/synth/$*
+	cd $(RELEASE_TREE) && THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $* synth/$* $(RELEASE_RTL) > synth/$*/synth.log 2>&1 || (tail -20 $(RELEASE_TREE)/synth/$*/synth.log; false)
+	grep -h 'FLOW-040' $(RELEASE_TREE)/synth/$*/synth.log
+
+# the release's reference of the top is written only for its box file, which gives both
+# netlists the ports of the slice
+equiv-release: release-commit $(SLICE_SYNTH)/synth.v $(TOP_SYNTH)/synth.v $(RELEASE_SLICE) $(RELEASE_TOP)
+	rm -rf $(RELEASE_RUN)/xwb_slice $(RELEASE_RUN)/xwb_top
+	mkdir -p $(RELEASE_RUN)/xwb_slice/in $(RELEASE_RUN)/xwb_top/in
+	cp $(RELEASE_SLICE) $(RELEASE_RUN)/xwb_slice/in/release.v
+	cp $(SLICE_SYNTH)/synth.v $(RELEASE_RUN)/xwb_slice/in/synth.v
+	cp $(RELEASE_TOP) $(RELEASE_RUN)/xwb_top/in/release.v
+	cp $(TOP_SYNTH)/synth.v $(RELEASE_RUN)/xwb_top/in/synth.v
+	cd $(RELEASE_TREE) && $(SYNTH) ref --top xwb_top --blackbox xwb_slice $(addprefix --lib ,$(CELL_LIBERTY) $(MACRO_LIBERTY)) --ignore-assertions \
+	  -o $(abspath $(RELEASE_RUN))/xwb_top/in/ref.v $(RELEASE_RTL) > $(abspath $(RELEASE_RUN))/xwb_top/ref.log 2>&1 || (tail -20 $(abspath $(RELEASE_RUN))/xwb_top/ref.log; false)
+	$(call release_job,xwb_slice_release.yaml,$(RELEASE_RUN)/xwb_slice)
+	$(call release_job,xwb_top_release.yaml,$(RELEASE_RUN)/xwb_top)
+	EQUIV=$(EQUIV) tools/equiv/run_jobs.sh 0 $(RELEASE_RUN)/xwb_slice $(RELEASE_RUN)/xwb_top
+
+# the first XOR2 of the current slice becomes an XNOR2, which the check has to report
+equiv-release-bad: release-commit $(SLICE_SYNTH)/synth.v $(RELEASE_SLICE)
+	rm -rf $(RELEASE_BAD_RUN)
+	mkdir -p $(RELEASE_BAD_RUN)/xwb_slice_fault/in
+	cp $(RELEASE_SLICE) $(RELEASE_BAD_RUN)/xwb_slice_fault/in/release.v
+	sed '0,/^  XOR2x2_ASAP7_75t_R /s//  XNOR2x2_ASAP7_75t_R /' $(SLICE_SYNTH)/synth.v > $(RELEASE_BAD_RUN)/xwb_slice_fault/in/synth.v
+	if cmp -s $(SLICE_SYNTH)/synth.v $(RELEASE_BAD_RUN)/xwb_slice_fault/in/synth.v; then \
+	  echo "equiv-release-bad: no XOR2x2_ASAP7_75t_R in $(SLICE_SYNTH)/synth.v to change" >&2; exit 1; fi
+	$(call release_job,xwb_slice_release.yaml,$(RELEASE_BAD_RUN)/xwb_slice_fault)
+	EQUIV=$(EQUIV) tools/equiv/run_jobs.sh 1 $(RELEASE_BAD_RUN)/xwb_slice_fault
