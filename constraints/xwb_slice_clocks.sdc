@@ -1,5 +1,6 @@
+source [file join [file dirname [info script]] xwb_grade.sdc]
 if {$mode eq "func"} {
-  create_clock -name clk -period 833.3 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
   set_clock_uncertainty -setup 25 [get_clocks clk]
 } else {
   create_clock -name clk -period 4000 [get_ports clk]

@@ -21,11 +21,13 @@ set_output_delay {*}$outside -max 300 $branch_outputs
 set_output_delay {*}$outside -min 0 $branch_outputs
 
 # channel port, which the top passes straight to its pins beneath the slice. The budgets are
-# the top's own (375 ps in, 335 ps out) with about 45 ps for its port buffer and wire
+# the top's own (375 ps in, 335 ps out) with about 45 ps for its port buffer and wire. At 1200
+# the outputs leave the top 120 ps more; the shorter period of 1400 takes 60 ps of that.
+set channel_output_budget [dict get {1200 500 1400 440} $grade]
 set_input_delay {*}$outside -max 420 [get_ports ch_ready]
 set_input_delay {*}$outside -min 0 [get_ports ch_ready]
 set channel_outputs [get_ports {ch_valid ch_data* ch_first ch_last ch_abort ch_lba*}]
-set_output_delay {*}$outside -max 500 $channel_outputs
+set_output_delay {*}$outside -max $channel_output_budget $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 
 # scan chains

@@ -16,8 +16,8 @@ if {$mode eq "func"} {
 if {$mode eq "func"} {
   # hclk is asynchronous to clk_core. Every path between them enters a synchronizer or a
   # register that a synchronized request loads, so it is bounded to one core period
-  set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-  set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 
   # no hold check between the asynchronous clocks
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -1,5 +1,6 @@
+source [file join [file dirname [info script]] xwb_grade.sdc]
 if {$mode eq "func"} {
-  create_clock -name clk_core -period 833.3 [get_ports clk_core]
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
   set_clock_uncertainty -setup 25 [get_clocks clk_core]
   create_clock -name hclk -period 1250 [get_ports hclk]
   set_clock_uncertainty -setup 35 [get_clocks hclk]

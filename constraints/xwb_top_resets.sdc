@@ -12,5 +12,5 @@ if {$mode eq "func"} {
 }
 set_input_delay 0 -clock [get_clocks $core_reset_clock] [get_ports rst_core_n]
 set_input_delay 0 -clock [get_clocks $ahb_reset_clock] [get_ports hresetn]
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
 set_false_path -hold -from [get_ports {rst_core_n hresetn}]

@@ -1,4 +1,5 @@
-create_clock -name clk_core -period 833.3 [get_ports clk_core]
+source [file join [file dirname [info script]] xwb_grade.sdc]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period 1250 [get_ports hclk]
 
 # scan clock and its phases, which clock only the scan logic in functional mode

@@ -148,14 +148,14 @@ check-reset-x: check-reset-x-top check-reset-x-slice
 
 check-reset-x-top:
 	@rm -rf $(RESET_X)/top
-	@$(call reset_x_run,check-reset-x-top,$(RESET_X)/top,$(RESET_X_TOP_FILES),xwb_reset_x_tb,)
+	@$(call reset_x_run,check-reset-x-top,$(RESET_X)/top,$(RESET_X_TOP_FILES),xwb_reset_x_tb,+period_ns=$(CORE_PERIOD_NS))
 
 # the placed slice, with the kit's own cell models
 check-reset-x-slice:
 	@rm -rf $(RESET_X)/slice && mkdir -p $(RESET_X)/slice
 	@test -f $(SLICE_LAYOUT)/$(RESET_X_STAGE).v || { echo "check-reset-x-slice: FAIL, no $(SLICE_LAYOUT)/$(RESET_X_STAGE).v"; exit 1; }
 	@sed -E 's/(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(SLICE_LAYOUT)/$(RESET_X_STAGE).v > $(RESET_X)/slice/xwb_slice.v
-	@$(call reset_x_run,check-reset-x-slice,$(RESET_X)/slice,$(RESET_X_SLICE_FILES),xwb_slice_reset_x_tb,)
+	@$(call reset_x_run,check-reset-x-slice,$(RESET_X)/slice,$(RESET_X_SLICE_FILES),xwb_slice_reset_x_tb,+period_ns=$(CORE_PERIOD_NS))
 
 # Each bad run must fail: resets of one cycle, the interrupt registers of the AHB block without
 # their reset (a copy of its RTL with those two lines deleted), and a missing model file.

@@ -27,8 +27,9 @@ top_threads=$((cores - layout_threads - bench_threads))
 # The layout needs the slice's netlist and starts a synthesis of its own when that is missing,
 # so synth and layout share a lane.
 top_steps=(bench-top)
-bench_steps=(model-test bench-phase bench-units bench-slice)
-layout_steps=(check-flow-commands handoff-tree synth layout equiv early-slice slice-views early-top)
+bench_steps=(model-test bench-phase bench-units bench-slice bench-1400)
+layout_steps=(check-flow-commands handoff-tree grade-designs synth layout equiv early-slice slice-views early-top
+    synth-1400 layout-1400 early-slice-1400 slice-views-1400 early-top-1400)
 
 # step commands
 set_command() {
@@ -47,6 +48,13 @@ set_command() {
         early-slice) command=(signoff run signoff/xwb_slice.toml --early build/pnr/xwb_slice/2_global.def -j "$lane_threads" --out "$out/early_slice") ;;
         slice-views) command=(make slice-views THREADS="$lane_threads") ;;
         early-top) command=(signoff run signoff/xwb_top.toml --early build/synth/xwb_top/synth.v -j "$lane_threads" --out "$out/early_top") ;;
+        grade-designs) command=(python3 scripts/grade_designs.py --check) ;;
+        synth-1400) command=(make synth GRADE=1400 THREADS="$lane_threads") ;;
+        layout-1400) command=(make layout-ci GRADE=1400 THREADS="$lane_threads") ;;
+        early-slice-1400) command=(signoff run signoff/xwb_slice_1400.toml --early build/1400/pnr/xwb_slice/2_global.def -j "$lane_threads" --out "$out/early_slice_1400") ;;
+        slice-views-1400) command=(make slice-views GRADE=1400 THREADS="$lane_threads") ;;
+        early-top-1400) command=(signoff run signoff/xwb_top_1400.toml --early build/1400/synth/xwb_top/synth.v -j "$lane_threads" --out "$out/early_top_1400") ;;
+        bench-1400) command=(signoff run signoff/xwb_top_1400.toml --only lock,design,bench -j "$lane_threads" --out "$out/bench_top_1400") ;;
     esac
 }
 

@@ -261,7 +261,7 @@ handoff-collect:
 	  python3 scripts/ir_table.py --scale $(IR_SCALE) --total $(IR_TOTAL_LIMIT) $(IR_LIMITS) $(HANDOFF_IR_FILES) > $(HANDOFF_DIR)/ir/ir_drop.txt 2>&1; true
 	@commit=$$(scripts/tree_commit.sh) || { echo "handoff: FAIL, the manifest needs the commit that built the layouts"; exit 1; }; \
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --manifest $(HANDOFF_DIR)/MANIFEST.txt \
-	  --header "commit $$commit" --header "slice layout $(SLICE_LAYOUT)" --header "top layout $(TOP_LAYOUT)" \
+	  --header "commit $$commit" --header "grade $(GRADE), clk_core $(CORE_PERIOD_NS) ns" --header "slice layout $(SLICE_LAYOUT)" --header "top layout $(TOP_LAYOUT)" \
 	  --header "each stamped view names the files it was made from, with their sha256, in its first lines" \
 	  --header "parasitics: one RC corner (the kit's single set of extraction rules) serves SS, TT and FF" \
 	  --header "sdc/ written by the timer from constraints/ on each level's final netlist and parasitics, slow corner" \

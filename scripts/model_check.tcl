@@ -14,7 +14,8 @@ if {[info exists ::env(CHECK_MODEL)]} {
   read_liberty $::env(CHECK_MODEL)
   read_verilog $::env(CHECK_WRAPPER)
   link_design xwb_top_model
-  create_clock -name clk_core -period 833.3 [get_ports clk_core]
+  source constraints/xwb_grade.sdc
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
   create_clock -name hclk -period 1250 [get_ports hclk]
   create_clock -name scan_clk -period 1000 [get_ports scan_clk]
   set_case_analysis 0 [get_ports {scan_mode scan_en}]

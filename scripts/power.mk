@@ -3,7 +3,9 @@ IR_SLICE_LAYOUT ?= $(SLICE_LAYOUT)
 IR_TOP_LAYOUT ?= $(TOP_LAYOUT)
 IR_SCALE ?= 1.25
 IR_TOTAL_LIMIT ?= 3.0
-IR_SRAM_FUNC_MW ?= 3.0
+# An SRAM's assumed power: 3 mW when active at 1200, scaled by the grade's clock rate, and
+# 0.5 mW in shift, whose clocks are the same at every grade
+IR_SRAM_FUNC_MW ?= $(shell awk 'BEGIN {printf "%g", 3.0 * 0.8333 / $(CORE_PERIOD_NS)}')
 IR_SRAM_SHIFT_MW ?= 0.5
 IR_BUMP_PITCH ?= 50
 IR_BUMP_PAD ?= 16

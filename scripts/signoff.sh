@@ -5,7 +5,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-12}"
-out="build/signoff_logs"
+# the speed grade, its build folder and its sign-off configurations, as make gives them
+grade="${GRADE:-1200}"
+build="${BUILD:-build}"
+signoff_slice="${SIGNOFF_SLICE:-signoff/xwb_slice.toml}"
+signoff_top="${SIGNOFF_TOP:-signoff/xwb_top.toml}"
+export GRADE="$grade" BUILD="$build"
+out="$build/signoff_logs"
 rm -rf "$out"
 mkdir -p "$out/results"
 
@@ -21,7 +27,7 @@ else
     built=$(scripts/tree_commit.sh) || { echo "signoff: FAIL, a release run starts from a clean checkout"; exit 1; }
     export BUILT_COMMIT="$built"
 fi
-echo "signoff: commit $built, sign-off with ${bars[*]}"
+echo "signoff: grade $grade, commit $built, sign-off with ${bars[*]}, build in $build"
 
 # results go to files, so that steps may run side by side
 step() {
@@ -52,8 +58,8 @@ step route make route views gds THREADS="$threads"
 signoff_threads=$((threads * 2 / 3))
 check_threads=$((threads - signoff_threads))
 (
-    step signoff-slice signoff run signoff/xwb_slice.toml -j "$signoff_threads" "${bars[@]}" --out build/signoff/xwb_slice
-    step signoff-top signoff run signoff/xwb_top.toml -j "$signoff_threads" "${bars[@]}" --out build/signoff/xwb_top
+    step signoff-slice signoff run "$signoff_slice" -j "$signoff_threads" "${bars[@]}" --out "$build/signoff/xwb_slice"
+    step signoff-top signoff run "$signoff_top" -j "$signoff_threads" "${bars[@]}" --out "$build/signoff/xwb_top"
     step ir-drop make ir-drop THREADS="$signoff_threads"
 ) &
 (
@@ -61,6 +67,9 @@ check_threads=$((threads - signoff_threads))
     step reset-x make check-reset-x
     step cells-slice make check-cells LEVEL=xwb_slice CELLS_STAGE=final
     step cells-top make check-cells LEVEL=xwb_top CELLS_STAGE=final
+    if [ "$grade" = 1200 ]; then
+        step equiv-release make equiv-release THREADS="$check_threads"
+    fi
     step flat-timing make -j 3 flat-timing THREADS=2
     step clock-skew make clock-skew
     step scan make check-scan SCAN_STAGE=final THREADS="$check_threads"
@@ -73,8 +82,11 @@ step handoff make handoff THREADS="$threads"
 passed=0
 failed=0
 failures=()
-for name in synth route signoff-slice signoff-top ir-drop floorplan reset-x cells-slice cells-top \
-    flat-timing clock-skew scan handoff; do
+steps=(synth route signoff-slice signoff-top ir-drop floorplan reset-x cells-slice cells-top flat-timing clock-skew scan handoff)
+if [ "$grade" = 1200 ]; then
+    steps+=(equiv-release)
+fi
+for name in "${steps[@]}"; do
     if [ -f "$out/results/$name" ] && [ "$(cut -d' ' -f1 "$out/results/$name")" = passed ]; then
         passed=$((passed + 1))
     else
@@ -85,5 +97,5 @@ done
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
-echo "signoff: $passed passed, $failed failed, commit $built"
+echo "signoff: grade $grade, $passed passed, $failed failed, commit $built"
 [ "$failed" -eq 0 ]

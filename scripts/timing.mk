@@ -130,3 +130,14 @@ clock-skew-bad: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status)
 	  grep -qF -- "$${fault#*:}" $(FLAT_BAD)/$${fault%%:*} || { echo "clock-skew-bad: FAIL, missed: $$fault"; exit 1; }; \
 	done
 	@echo "clock-skew-bad: pass, the check failed a 1 ps limit, a late top register, a slice on another phase, a late phase, a cut line and a missing file"
+
+# worst setup path of each class at the slow corner, flat, with where its period goes
+.PHONY: path-classes
+PATH_CLASSES_MODE ?= func
+path-classes: flat-inputs
+	@$(MAKE) --no-print-directory $(FLAT_INPUTS)/xwb_slice.spef $(FLAT_INPUTS)/xwb_top.spef
+	@FLAT_INPUTS=$(FLAT_INPUTS) FLAT_MODE=$(PATH_CLASSES_MODE) FLAT_CORNER=slow timeout $(CHECK_TIMEOUT) \
+	  $(PNR_RUN) -threads $(THREADS) scripts/path_classes.tcl > $(FLAT_BUILD)/path_classes.log 2>&1 \
+	  || { tail -5 $(FLAT_BUILD)/path_classes.log; echo "path-classes: FAIL"; exit 1; }
+	@sed -n '/^class /,$$p' $(FLAT_BUILD)/path_classes.log | tee $(FLAT_BUILD)/path_classes.txt
+	@grep -q '^any ' $(FLAT_BUILD)/path_classes.txt || { echo "path-classes: FAIL, no worst path"; exit 1; }

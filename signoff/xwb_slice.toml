@@ -1,4 +1,4 @@
-include = "signoff/xwb_slice.limits.toml"
+include = ["signoff/xwb_slice.limits.toml", "signoff/xwb_slice.common.toml"]
 design = "designs/xwb_slice.json"
 
 [vars]
@@ -12,66 +12,22 @@ gds = "$layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/xwb_slice_func.sdc"]
+vars = { XWB_GRADE = "1200" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/xwb_slice_shift.sdc"]
+vars = { XWB_GRADE = "1200" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/xwb_slice_capture.sdc"]
+vars = { XWB_GRADE = "1200" }
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched during layout"
-
-[[timing.port]]
-name = ["rst_n", "in_*", "admit_ok"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "stat_abort"
-output_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 20
-
+# channel port: the top's budgets with its port buffer and wire, and 120 ps more for the top
 [[timing.port]]
 name = ["ch_ready", "ch_valid", "ch_data*", "ch_first", "ch_last", "ch_abort", "ch_lba*"]
 input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.500]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift", "capture"]
-input_ns = [0.0, 1.6]
-output_ns = [0.0, 1.6]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

@@ -2,7 +2,13 @@
 
 module xwb_slice_reset_x_tb;
 
-  localparam realtime PERIOD = 0.8333;
+  // the core clock's period in ns, from +period_ns (the speed grade's), else 1200's
+  function automatic realtime period_plusarg();
+    real period_ns = 0.8333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return period_ns;
+  endfunction
+  realtime PERIOD = period_plusarg();
   localparam int WATCH_CYCLES = 256;
 
   int reset_cycles = 32;
