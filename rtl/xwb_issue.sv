@@ -45,11 +45,13 @@ module xwb_issue #(
   logic       active_next;
   logic [7:0] block_next;
 
-  // a slot restarts only once its last block has left the cipher, so a stale block never meets
-  // a later run with the same generation (one-beat bad copies can re-arm a slot every few cycles)
-  localparam int CIPHER_DRAIN = 27;
+  // a slot restarts only once its last block has left the cipher, a cycle before the block's first word
+  // is offered, so a stale block never meets a later run with the same generation (one-beat bad copies
+  // can re-arm a slot every few cycles)
+  localparam int CIPHER_DRAIN = xwb_pkg::READ_TO_WORD_CYCLES - 1;
+  localparam int AGE_BITS = $clog2(CIPHER_DRAIN + 1);
 
-  logic [4:0] cipher_age [4];
+  logic [AGE_BITS-1:0] cipher_age [4];
   logic [3:0] cipher_clear;
 
   always_ff @(posedge clk) begin
@@ -60,9 +62,9 @@ module xwb_issue #(
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (read_grant && issue_slot == 2'(s)) begin
-          cipher_age[s] <= 5'(CIPHER_DRAIN);
-        end else if (cipher_age[s] != 5'd0) begin
-          cipher_age[s] <= cipher_age[s] - 5'd1;
+          cipher_age[s] <= AGE_BITS'(CIPHER_DRAIN);
+        end else if (cipher_age[s] != '0) begin
+          cipher_age[s] <= cipher_age[s] - 1'b1;
         end
       end
     end
@@ -70,7 +72,7 @@ module xwb_issue #(
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      cipher_clear[s] = cipher_age[s] == 5'd0;
+      cipher_clear[s] = cipher_age[s] == '0;
     end
   end
 

@@ -7,6 +7,11 @@ package xwb_pkg;
   localparam int SLOT_BITS = 6;
   localparam int BEATS_PER_LBA = 128;
   localparam int BLOCKS_PER_LBA = 256;
+
+  // bank read to first word: read, pre-whitening, rounds, post-whitening, serializer
+  localparam int READ_TO_WORD_CAP = 29;
+  localparam int READ_TO_WORD_CYCLES = 1 + 1 + ROUNDS + 1 + 1;
+
   localparam logic [31:0] LEA_DELTA [4] = '{32'hc3efe9db, 32'h44626b02, 32'h79e27c8a, 32'h78df30ec};
 
   function automatic logic [31:0] rotate_left(input logic [31:0] value, input int amount);

@@ -406,24 +406,35 @@ module xwb_slice #(
     end
   end
 
+  // bank read to first word
+  localparam int READ_TO_LOAD = xwb_pkg::READ_TO_WORD_CYCLES - 1;
+  localparam int HISTORY_BITS = $clog2(READ_TO_LOAD + 1);
+
+  if (xwb_pkg::READ_TO_WORD_CYCLES > xwb_pkg::READ_TO_WORD_CAP) begin : g_latency_cap
+    $error("bank read to first word takes %0d cycles, above the cap of %0d",
+           xwb_pkg::READ_TO_WORD_CYCLES, xwb_pkg::READ_TO_WORD_CAP);
+  end
+
   // cycles of history since the first reset, for $past
-  bit [4:0] history;
+  bit [HISTORY_BITS-1:0] history;
 
   always_ff @(posedge clk) begin
-    if (reset_seen && history != 5'd27) begin
-      history <= history + 5'd1;
+    if (reset_seen && history != HISTORY_BITS'(READ_TO_LOAD)) begin
+      history <= history + 1'b1;
     end
   end
 
-  // a block read at cycle a that finds the output idle is offered at a + 28
+  // a block read at cycle a that finds the output idle is loaded at a + READ_TO_LOAD, offered one later
   first_word_latency: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    history == 5'd27 && $past(read_grant, 27) && cipher_out_valid && u_out_fifo.in_live
-    && fifo_count == 4'd0 && (!ch_valid || ch_ready) && u_serializer.queue_room && kill == 4'd0
-    && u_serializer.hold_count == 3'd0 && !u_serializer.marks_pending |-> load_block);
+    history == HISTORY_BITS'(READ_TO_LOAD) && $past(read_grant, READ_TO_LOAD)
+    && cipher_out_valid && u_out_fifo.in_live && fifo_count == 4'd0 && (!ch_valid || ch_ready)
+    && u_serializer.queue_room && kill == 4'd0 && u_serializer.hold_count == 3'd0 && !u_serializer.marks_pending
+    |-> load_block);
 
   bypass_block_age: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    history == 5'd27 && load_block && head_bypass |-> $past(read_grant, 27)
-                                  && head_index == $past({read_address[6:0], read_bank[0]}, 27)
-                                  && head_slot == $past({read_bank[1], read_address[7]}, 27));
+    history == HISTORY_BITS'(READ_TO_LOAD) && load_block && head_bypass
+    |-> $past(read_grant, READ_TO_LOAD)
+        && head_index == $past({read_address[6:0], read_bank[0]}, READ_TO_LOAD)
+        && head_slot == $past({read_bank[1], read_address[7]}, READ_TO_LOAD));
 
 endmodule

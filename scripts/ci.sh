@@ -39,7 +39,7 @@ set_command() {
         check-flow-commands) command=(make check-flow-commands check-flow-commands-bad THREADS="$lane_threads") ;;
         handoff-tree) command=(make handoff-tree-bad) ;;
         bench-phase) command=(make bench-phase) ;;
-        bench-units) command=(make bench-units bench-unit-mutants bench-contract-bad bench-admission-bad THREADS="$lane_threads") ;;
+        bench-units) command=(make bench-units bench-unit-mutants bench-contract-bad bench-admission-bad bench-drain-bad THREADS="$lane_threads") ;;
         bench-slice) command=(signoff run signoff/xwb_slice.toml --only lock,design,bench,mutants,coverage -j "$lane_threads" --out "$out/bench_slice") ;;
         bench-top) command=(signoff run signoff/xwb_top.toml --only lock,design,bench,mutants,coverage -j "$lane_threads" --out "$out/bench_top") ;;
         synth) command=(make synth THREADS="$lane_threads") ;;

@@ -6,7 +6,8 @@ TB_RTL := rtl/xwb_pkg.sv $(filter-out rtl/xwb_pkg.sv,$(sort $(wildcard rtl/*.sv)
 TB_FILES := $(TB_RTL) $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) tb/xwb_tb_pkg.sv tb/xwb_tb.sv
 TB_VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xwb_tb
 
-.PHONY: bench bench-build bench-four-state bench-phase bench-units bench-unit-mutants bench-contract-bad bench-admission-bad
+.PHONY: bench bench-build bench-four-state bench-phase bench-units bench-unit-mutants bench-contract-bad bench-admission-bad \
+  bench-drain-bad
 
 # the phase generator alone, at its own ports
 TB_PHASE_BUILD := $(TB_BUILD)/phase
@@ -110,6 +111,43 @@ bench-admission-bad:
 	else \
 	  echo "bench-admission-bad: FAIL, no lba lost in the backpressure run ($$(grep -v '^- ' $$log | tail -1))"; exit 1; \
 	fi
+
+# the read-to-word latency one cycle short, as it stands when a stage is added on the bank-read path and
+# the constant is left alone, so the drain before a slot restarts is one cycle short too. The runs pass
+# with that drain alone, so it is the slice's latency assertions, built on the same constant, that must
+# fire in the runs that re-arm slots (re-arm across pairs in latency, and rewrite). A copy with the
+# constant above the cap must draw the slice's elaboration error
+TB_DRAIN_BUILD := $(TB_BUILD)/drain_bad
+bench-drain-bad:
+	@mkdir -p $(TB_DRAIN_BUILD)/cap
+	@sed 's/READ_TO_WORD_CYCLES = \(.*\);/READ_TO_WORD_CYCLES = \1 - 1;/' rtl/xwb_pkg.sv > $(TB_DRAIN_BUILD)/xwb_pkg.sv; \
+	if cmp -s rtl/xwb_pkg.sv $(TB_DRAIN_BUILD)/xwb_pkg.sv; then \
+	  echo "bench-drain-bad: FAIL, the change does not apply to rtl/xwb_pkg.sv"; exit 1; \
+	fi; \
+	verilator $(TB_VERILATOR_FLAGS) --Mdir $(TB_DRAIN_BUILD)/obj_dir $(TB_DRAIN_BUILD)/xwb_pkg.sv \
+	  $(filter-out rtl/xwb_pkg.sv,$(TB_FILES)) > $(TB_DRAIN_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(TB_DRAIN_BUILD)/build.log; echo "bench-drain-bad: FAIL, not built"; exit 1; }; \
+	status=0; \
+	for run in latency rewrite; do \
+	  log=$(TB_DRAIN_BUILD)/$$run.log; \
+	  timeout 300 $(TB_DRAIN_BUILD)/obj_dir/Vxwb_tb +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  first=$$(grep -m1 'Assertion failed' $$log); \
+	  if grep -q -E '\.(first_word_latency|bypass_block_age):' <<< "$$first" \
+	     && ! grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS$$'; then \
+	    echo "bench-drain-bad: $$run: pass, $$(sed 's/^.*Assertion failed in //' <<< "$$first")"; \
+	  else \
+	    echo "bench-drain-bad: $$run: FAIL, no latency assertion fired ($$(grep -v '^- ' $$log | tail -1))"; status=1; \
+	  fi; \
+	done; \
+	sed 's/READ_TO_WORD_CYCLES = .*;/READ_TO_WORD_CYCLES = READ_TO_WORD_CAP + 1;/' rtl/xwb_pkg.sv > $(TB_DRAIN_BUILD)/cap/xwb_pkg.sv; \
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module xwb_slice $(TB_DRAIN_BUILD)/cap/xwb_pkg.sv \
+	  $(filter-out rtl/xwb_pkg.sv,$(TB_RTL)) $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) > $(TB_DRAIN_BUILD)/cap/lint.log 2>&1; \
+	if grep -q 'above the cap of' $(TB_DRAIN_BUILD)/cap/lint.log; then \
+	  echo "bench-drain-bad: cap: pass, $$(grep -m1 -o 'bank read to first word takes.*' $(TB_DRAIN_BUILD)/cap/lint.log)"; \
+	else \
+	  echo "bench-drain-bad: cap: FAIL, the slice elaborates with the latency above the cap"; status=1; \
+	fi; \
+	exit $$status
 
 bench-build: $(TB_BUILD)/obj_dir/Vxwb_tb
 
