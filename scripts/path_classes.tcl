@@ -41,7 +41,7 @@ set classes [list \
   ingress_tready [list -to [get_ports s_axis_tready]] \
   queue_dispatch [list -to [registers {^(u_ingress_queue|u_dispatch)\.}]] \
   trunk_hop [list -to $trunk_regs] \
-  branch_hop [list -to $branch_regs] \
+  branch_hop [list -from [get_clocks clk_core] -to $branch_regs] \
   branch_to_slice [list -from $branch_regs -through [get_pins u_slice*/in_*]] \
   slice_to_top [list -through [get_pins u_slice*/stat_abort]] \
   channel_out [list -to [get_ports {ch*_valid ch*_data* ch*_first ch*_last ch*_abort ch*_lba*}]] \
@@ -49,7 +49,7 @@ set classes [list \
   ahb [list -from [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]] \
   crossing_core_bus [list -from [get_clocks clk_core] -to [get_clocks hclk]] \
   crossing_bus_core [list -from [get_clocks hclk] -to [get_clocks clk_core]] \
-  counters [list -to [registers {u_counter_cdc\.g_count}]] \
+  counters [list -from [get_clocks clk_core] -to [registers {u_counter_cdc\.g_count}]] \
   slice_other [list -from $slice_regs -to $slice_regs] \
   any [list] \
 ]
@@ -68,7 +68,7 @@ proc field {text pattern {which 0}} {
 
 puts [format "%-17s %8s %8s %8s %8s %8s %8s %8s %8s  %s" class slack edge launch data capture uncert setup crpr "start -> end"]
 foreach {name selection} $classes {
-  with_output_to_variable report { report_checks -path_delay max {*}$selection -format full -digits 1 }
+  with_output_to_variable report { report_checks -path_delay max {*}$selection -sort_by_slack -group_path_count 1 -format full -digits 1 }
   if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $report -> slack]} {
     puts [format "%-17s no path" $name]
     continue

@@ -16,6 +16,26 @@ if {$fix_parasitics ne ""} {
   read_spef $fix_parasitics
 }
 
+# port budgets on the routed tree
+# The constraints pick each port budget's reference register, the one nearest the mean clock
+# arrival, when they are read, which was on the estimated wires. Read again on the extracted
+# ones, they pick sign-off's register, and the ingress ports' hold read as at sign-off (in_tail at
+# FF -32.5 ps here against -32.1 there, where the first reading gave -46.5). The parasitics are read
+# again after them, since set_load would otherwise stand unannotated.
+if {$fix_parasitics ne "" && [info exists fix_port_reference] && $fix_port_reference} {
+  foreach mode [list func {*}[expr {[info exists test_modes] ? $test_modes : {}}]] {
+    if {[info exists test_modes]} {
+      set_mode $mode
+    }
+    read_constraints [expr {$mode eq "func" ? $sdc_file : [file join [file dirname $sdc_file] ${design}_$mode.sdc]}]
+    set_propagated_clock [all_clocks]
+  }
+  if {[info exists test_modes]} {
+    set_mode func
+  }
+  read_spef $fix_parasitics
+}
+
 # last misses, found by query
 # Each end whose functional setup at the slow corner is below the aim gets the cells of its
 # worst path changed to the faster threshold of the same footprint, the slowest stage first,

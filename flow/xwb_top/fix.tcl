@@ -11,4 +11,6 @@ set fix_port_hold_aim 25.0
 set fix_hold_buffer BUFx2_ASAP7_75t_R
 # a buffer that would take an end's setup below the functional aim of +10 ps is not kept
 set fix_hold_setup_floor 10.0
+# at 1400 the port budgets are read again on the extracted wires before the passes below
+set fix_port_reference [expr {$grade eq "1400"}]
 source $flow_dir/common/fix.tcl

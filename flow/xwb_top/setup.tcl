@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 
 set design xwb_top
+set grade [expr {[info exists ::env(XWB_GRADE)] ? $::env(XWB_GRADE) : 1200}]
 set hardened 0
 set netlist $::env(NETLIST)
 set sdc_file $::env(SDC_FILE)
