@@ -8,7 +8,8 @@ and corners, the clock and power plans, and the design's own hazards. Rows R1
 to R13 were found before any design work, rows S1 to S4 in a second
 reading of the ordering, reset and test rules, rows S5 to S8 in a review
 of the probe, the cancel frame, the four-phase key handshake and
-``scan_ph_reset`` against the RTL, and row S9 in a directed bench case. Every
+``scan_ph_reset`` against the RTL, row S9 in a directed bench case, and rows
+G1 to G4 in a review of the plan for the 1400 speed grade before its work. Every
 fix that was made is part of the specification, and a row whose fix is not
 made says so. Bench runs are named by their plusargs name (``+test=NAME``),
 and the project's own checks by their make target.
@@ -282,3 +283,61 @@ since the models did not change.
        taken while the channel is held, one good LBA of each slice is not
        delivered, and the slice port checker reports a header without
        ``admit_ok`` since the previous header.
+   * - G1
+     - The plan set the 1400 grade's period to 0.7143 ns. The bench's rate is
+       4 bytes a cycle over ``+period_ns``, so every slice reads 5.5999 GB/s
+       and the grade's goal of 5.6 GB/s fails at both levels.
+     - high
+     - Made. ``constraints/grades.txt`` gives 0.7142 ns, rounded down as
+       0.8333 ns is.
+     - The goals ``period_ns`` at most 0.7142 and ``bench_min_slice_gbps`` at
+       least 5.6 in ``signoff/grade_1400.toml``, which both 1400
+       configurations include. The bench at ``+period_ns=0.7142`` gave
+       5.6007 GB/s (``--only lock,design,bench,goals`` of the top at 1400).
+       A whole sign-off at 1400, which judges both goals, has not run.
+   * - G2
+     - A register stage at the ingress port, or a hop register on the trunk
+       or a branch, delays the probe to an outer slice by a cycle. The
+       ``rewrite`` run then finds a stop whose last data word is offered when
+       beat 8 of the new header is taken, and two or three stages take the
+       outer slices' rewrite point past the ``rewrite_last`` sweep. The plan
+       counted added stages only against the admission lockout (row S9).
+     - high
+     - No stage has been added at 1400 so far, so the lockout, the bound of
+       beat 8 and the sweep are those of 1200. A stage at the ingress port is
+       the remedy under study for the port's timing (1400 trials).
+     - ``rewrite`` and ``rewrite_last`` passed at ``+period_ns=0.7142`` in
+       the bench run of row G1, and CI runs the bench at 1400 on every
+       landing (``bench-1400``).
+   * - G3
+     - With only the period set per grade, every RTL fix for 1400 enters
+       1200 as well. 1200 then no longer builds release 1.0.1, its interface
+       counts change, and ``bench_first_word_cycles`` moves from 40 to 41,
+       outside the record's 2% band.
+     - high
+     - Made. The period is the only setting that differs by grade so far;
+       an RTL change for 1400 stands behind a grade setting whose 1200 value
+       builds the RTL of 1.0.1.
+     - ``make equiv-release`` proves the synthesized netlists of both levels
+       at 1200 equal to those that ``f7a1e50`` synthesizes from its own tree
+       (both EQUIVALENT); ``make equiv-release-bad`` shows it failing on one
+       XOR2 made XNOR2. ``make signoff`` at 1200 runs it. 1200's sign-off
+       against its record has not run since the grades were added.
+   * - G4
+     - A stage added on the bank-read path was charged only against the
+       29-cycle cap. The slice's drain count before a slot restarts
+       (``CIPHER_DRAIN``, 27) and its two latency assertions fix the same
+       latency, so the last block would leave the cipher in the first cycle
+       a re-armed slot may restart.
+     - high
+     - Made. ``READ_TO_WORD_CYCLES`` (28) in the package gives the drain
+       count (27), the depth of both assertions and an elaboration check
+       against ``READ_TO_WORD_CAP`` (29). The netlists did not change.
+     - ``make bench-drain-bad`` builds the bench with the constant one short:
+       ``bypass_block_age`` fails in ``latency`` (its re-arm case across
+       pairs) and in ``rewrite``, and the cap check refuses 30. The drain
+       count shortened alone, with the assertions at the true latency, is
+       caught by no bench run: ``rewrite``, ``rewrite_last``, ``latency`` and
+       ``keys`` passed with it at 26, 25, 20, 10 and 1, since the output FIFO
+       drops a block whose slot is not yet streaming. This is a listed
+       weakness.

@@ -29,7 +29,16 @@ layer up to M9, so no chip signal can pass over it.
 
 The clock and scan figures below come from flat timing of the layouts of the
 release run of 1.0.1 (``make signoff`` from a clean clone of commit
-``f7a1e50``), read with ``make clock-latency`` and ``make clock-skew``.
+``f7a1e50``), read with ``make clock-latency`` and ``make clock-skew``. They
+are those of the 1200 speed grade.
+
+The block is also built at the 1400 speed grade, with ``clk_core`` at
+0.7142 ns (1.4 GHz) for 5,600 MT/s channels and every other clock, budget and
+port as at 1200. The 1400 grade is not signed off, and no hand-off set,
+latency table, power figure or timing model of it has been made. Its trials
+are in ``runs/grade_1400_trials.rst``; on their layouts the top's sign-off
+found the ingress port paths short by up to 29 ps of setup at SS or 32 ps
+of hold at FF.
 
 Clocks
 ======

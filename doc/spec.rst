@@ -869,6 +869,67 @@ active and 0.5 mW in shift, which is 120 mW and 20 mW for all 40. The power
 figures of the logic are not yet measured and are tabled in the integration
 notes, section Power.
 
+Speed grades
+============
+
+The block is built at two speed grades, which differ in the period of
+``clk_core`` alone. ``hclk`` (800 MHz), ``scan_clk`` (1 GHz) and its four
+phases, the uncertainties, the derates, the outline and floorplan, the grids,
+the port budgets in ns and every limit of the verification below are the same
+at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - grade
+     - ``clk_core`` period
+     - rate of a slice
+     - ingress (8 slices)
+     - inside share of an ingress path
+   * - 1200
+     - 0.8333 ns
+     - 4.8 GB/s
+     - 38.4 GB/s
+     - 433 ps
+   * - 1400
+     - 0.7142 ns
+     - 5.6 GB/s
+     - 44.8 GB/s
+     - 314 ps
+
+A slice delivers one 16-byte block every four cycles, and the ingress takes
+one 32-byte beat a cycle, so at either grade the ingress carries exactly the
+eight slices' rate. Both periods are rounded down, so that the bench's rate of
+4 bytes a cycle reaches each grade's figure (4.8002 and 5.6007 GB/s). The
+inside share is the period less the ingress budget of 375 ps and 25 ps of
+setup uncertainty.
+
+``make TARGET GRADE=1400`` builds the grade into ``build/1400``, and ``1200``
+is the default of every target and builds into ``build``.
+``constraints/grades.txt`` is the one place that sets the period: synthesis,
+the constraints of both levels in every mode, the layout, flat timing, skew,
+cells, IR drop, the hand-off and the bench's ``+period_ns`` read it through
+``XWB_GRADE``. The sign-off configurations ``signoff/xwb_slice_1400.toml`` and
+``signoff/xwb_top_1400.toml`` share the grade-free part of each level's
+configuration and add the grade's goals (``period_ns`` at most 0.7142 and
+``bench_min_slice_gbps`` at least 5.6), which no locked file holds.
+
+The slice's channel output budget is 440 ps at 1400 and 500 ps at 1200. Both
+leave the top its 335 ps and about 45 ps for its port buffer and wire, with
+60 ps to spare at 1400 and 120 ps at 1200. The crossings keep their bounds at
+one ``clk_core`` period, and IR drop counts an SRAM's functional power at
+3 mW times 1.4/1.2 (3.5 mW).
+
+At 1400 a path from an ingress or channel port keeps about 232 ps at SS once
+the capture register's setup time (about 21 ps) and the 5% derates on a tree
+of about 610 ps (61 ps) are taken, and its hold at FF needs about 55 ps of
+delay (10 ps of uncertainty, 6 ps of hold time and 39 ps of derate) before
+any offset of its register from the reference register. The cipher's round
+loop, key schedule and SRAM reads fit at 714 ps. The 1400 grade is not yet
+signed off; the trials and what limits the ingress port are recorded in
+``runs/grade_1400_trials.rst``.
+
 Verification
 ============
 

@@ -80,3 +80,9 @@ release_f7a1e50_flat_func_slow,2026-12-27,f7a1e50,xwb_top,flat,0.016,,0.029,,,,
 release_f7a1e50_flat_func_fast,2026-12-27,f7a1e50,xwb_top,flat,0.219,,0.002,,,,
 release_f7a1e50_flat_shift_slow,2026-12-27,f7a1e50,xwb_top,flat,0.148,,0.025,,,,
 release_f7a1e50_flat_shift_fast,2026-12-27,f7a1e50,xwb_top,flat,0.300,,0.007,,,,
+grade1400_t1_signoff_slice,2026-12-27,ccb413b (slice laid out at budget 500),xwb_slice,signoff slack,-0.0115,,,,,,
+grade1400_t1_signoff_top,2026-12-27,ccb413b (slice laid out at budget 500),xwb_top,signoff slack,-0.0286,-0.271,-0.0005,,,,
+grade1400_t1_flat_func_slow,2026-12-27,ccb413b (slice laid out at budget 500),xwb_top,flat,-0.023,-0.521,0.008,,,,
+grade1400_t1_flat_func_fast,2026-12-27,ccb413b (slice laid out at budget 500),xwb_top,flat,0.126,,-0.008,,,,
+grade1400_t3_signoff_slice,2026-12-27,ccb413b,xwb_slice,signoff slack,0.0095,,0.0072,,,,
+grade1400_t3_signoff_top,2026-12-27,ccb413b (beat counter clocked late),xwb_top,signoff slack,-0.0077,,-0.0321,,,,

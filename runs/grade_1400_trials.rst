@@ -1,0 +1,128 @@
+Speed grade 1400, first trials
+==============================
+
+Runs of 2026-12-27 at ``GRADE=1400`` (``clk_core`` at 0.7142 ns), built into
+``build/1400`` by ``make route views gds GRADE=1400`` at 10 or 12 threads.
+T1 ran on the grade's first constraints, with the slice's channel output
+budget still at 500 ps; T2 to T5 ran on commit ``ccb413b`` (budget 440 ps) and
+the flow changes named below. Every layout reached GDS in 5 to 7 minutes.
+
+Synthesis
+---------
+
+=====================  ===================  ===================
+figure                 1200 (``f7a1e50``)   1400 (T1)
+=====================  ===================  ===================
+slice cells            25,197               25,334
+slice SLVT share       9.1%                 9.1%
+slice estimate         met by 4 ps          missed by 56 ps at ``ch_data[17]``
+top cells              15,101               15,935
+top SLVT share         1.0%                 1.1%
+top estimate           missed by 3 ps       missed by 3 ps
+=====================  ===================  ===================
+
+The slice's miss was its own output budget of 500 ps on the channel port,
+which at 1400 left 189 ps for the serializer's head register and the port
+buffer. The budget is the slice's share of the top's 335 ps, and at 1400 it
+is 440 ps (``constraints/xwb_slice_ports.sdc``); the top keeps 60 ps more than
+its port buffer and wire need.
+
+Where the period goes
+---------------------
+
+``make path-classes GRADE=1400`` on T1, flat, functional mode at SS, in the
+router's timer (ps). Launch is the launch clock's latency, with the input
+budget for a port; capture is the capture clock's; the setup column holds the
+output budget for a port.
+
+=================  ======  ======  =====  =======  ======  ====
+class              slack   launch  data   capture  setup   CRPR
+=================  ======  ======  =====  =======  ======  ====
+round loop         +0.3    713     626    616      33      67
+key schedule       +3.2    714     643    619      23      75
+tweak engine       +9.8    715     649    621      32      95
+bank read          +119.8  710     521    624      30      67
+key RAM read       +369.9  700     281    619      33      75
+SRAM write         -4.7    723     571    610      50      39
+ingress port       -22.1   1092    215    628      32      0
+``s_axis_tready``  +31.6   716     199    621      375     11
+trunk hop          +71.4   715     492    631      59      17
+stat to branch     +50.2   727     534    638      46      30
+channel out        +41.6   729     217    621      335     11
+channel ready      -21.1   1092    203    605      21      0
+=================  ======  ======  =====  =======  ======  ====
+
+The cipher's round loop, the key schedule and the SRAM reads fit at 714 ps
+with the thresholds that synthesis and repair chose (SLVT 9% of the slice).
+Every path that starts at a port misses, because its budget counts from the
+reference register's late clock and its capture register's early clock, with
+no common path to credit: on a tree of about 610 ps at SS the 5% derates
+take about 61 ps of every such path, and at FF about 39 ps of its hold.
+
+With 375 ps for the outside and 25 ps of uncertainty, an ingress path keeps
+at most 714 - 375 - 25 - 21 - 61 = 232 ps at SS, and needs at least
+10 + 6 + 39 = 55 ps at FF, before any offset of its capture register from the
+reference register. A hold buffer adds about 2.4 times its FF delay at SS.
+At 1200 the same path kept 351 ps, which paid for the padding.
+
+Sign-off and flat timing
+------------------------
+
+Sign-off ran with ``--only slack`` (and ``clocks`` on T1) in its own output
+folder; flat timing is ``make flat-timing GRADE=1400``. Worst slack in ps,
+setup at SS and hold at FF, functional mode; the scan modes passed wherever
+they ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - run
+     - change
+     - slice sign-off
+     - top sign-off
+   * - T1
+     - first layout
+     - setup -11.5 (``in_first`` to ``u_issue``, the budget of 440 read on a
+       layout built for 500); the other 53 items passed
+     - -28.6 / -0.5 (``s_axis_tvalid`` to ``beat_index``, 34 ends;
+       ``in_tail``, 1 end)
+   * - T3
+     - slice at 440; beat counter clocked behind the mean (attempt 2)
+     - +9.5 / +7.2, ``slack`` passed
+     - -7.7 / -32.1 (``s_axis_tdata`` to ``entries``; ``s_axis_tvalid`` to
+       ``in_tail``); hold -19.3 at SS
+   * - T4
+     - fix stage reads the port budgets on extracted wires (attempt 3)
+     - not run
+     - not run; the fix stage, now reading hold as sign-off does, found 1,251
+       ingress ends under its aim and kept a buffer at none of them
+   * - T5
+     - T4 without the beat counter's lag
+     - not run
+     - not run; the router's timer read setup -85.9 ps at
+       ``entries[0][50]``
+
+Flat timing of T1 gave -23 ps setup at SS (``s_axis_tvalid`` to
+``beat_index[2]``, total -0.521 ns) and -8 ps hold at FF (``ch6_ready`` into
+slice 6's serializer); shift and capture passed (+168 / +23 ps at SS, +291 /
++8 ps at FF).
+
+The three attempts on the ingress port were: the first layout with the
+thresholds, sizing and repair of the flow (attempt 1, T1); the beat counter's
+registers clocked up to 20 ps behind the top's mean arrival, which took them
+43 to 49 ps behind it with one delay buffer (attempt 2, T3); and the fix
+stage's hold and setup passes on sign-off's reference registers (attempt 3,
+T4). None closed the port: on each layout the ingress registers stood at
+another offset from the reference register (about 30 ps early in T1, 8 to
+18 ps late in T3, early again in T5), since the tree builder balances the
+top's registers anew against each new slice view, and at every offset either
+setup at SS or hold at FF was out of the window above. Attempt 2 was
+taken out of the flow; attempt 3 stays, since it makes the fix stage read
+what sign-off reads.
+
+Not run
+-------
+
+No whole sign-off, IR drop, skew, scan or hand-off ran at 1400. The slice's
+sign-off of T3 ran ``slack`` only.
