@@ -1,6 +1,7 @@
 {
   "top": "xwb_top",
   "files": [
+    "rtl/grade/xwb_grade_1200.sv",
     "rtl/xwb_pkg.sv",
     "rtl/xwb_bank_access.sv",
     "rtl/xwb_bank_ram.sv",

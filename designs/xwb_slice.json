@@ -35,6 +35,7 @@
   "bench": {
     "top": "xwb_tb",
     "files": [
+      "rtl/grade/xwb_grade_1200.sv",
       "rtl/xwb_ahb_regs.sv",
       "rtl/xwb_branch.sv",
       "rtl/xwb_bus_pipeline.sv",

@@ -70,32 +70,34 @@ module xwb_ingress_queue #(
   logic [6:0] beat_index;
   logic       in_tail;
   logic       at_boundary;
-  logic       boundary_next;
   logic       last_index;
 
-  logic beat_accept;
   logic insert;
-  logic insert_next;
   logic push;
   logic pop;
-  logic room_after_push;
 
-  // beat classification at the port
-  assign beat_accept = s_axis_tvalid & s_axis_tready;
+  // beat that the queue takes, at the port or from the port stage
+  logic         beat_write;
+  logic         beat_tlast;
+  logic [2:0]   beat_dest;
+  logic [45:0]  beat_user;
+  logic [255:0] beat_data;
+  logic         entry_enable;
+
+  // beat classification
   assign last_index = beat_index == 7'd127;
   assign at_boundary = (beat_index == 7'd0) & ~in_tail;
-  assign boundary_next = beat_accept ? s_axis_tlast : at_boundary;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_index <= '0;
       in_tail <= 1'b0;
-    end else if (beat_accept) begin
+    end else if (beat_write) begin
       if (in_tail) begin
-        in_tail <= ~s_axis_tlast;
-      end else if (s_axis_tlast | last_index) begin
+        in_tail <= ~beat_tlast;
+      end else if (beat_tlast | last_index) begin
         beat_index <= '0;
-        in_tail <= ~s_axis_tlast;
+        in_tail <= ~beat_tlast;
       end else begin
         beat_index <= beat_index + 7'd1;
       end
@@ -111,29 +113,28 @@ module xwb_ingress_queue #(
       write_entry.data = command_clear ? '0 : command_key;
     end else begin
       write_entry.first = at_boundary;
-      write_entry.last = ~in_tail & (s_axis_tlast | last_index);
-      write_entry.short_lba = ~in_tail & s_axis_tlast & ~last_index;
-      write_entry.long_lba = ~in_tail & last_index & ~s_axis_tlast;
+      write_entry.last = ~in_tail & (beat_tlast | last_index);
+      write_entry.short_lba = ~in_tail & beat_tlast & ~last_index;
+      write_entry.long_lba = ~in_tail & last_index & ~beat_tlast;
       write_entry.tail = in_tail;
-      write_entry.tlast = s_axis_tlast;
-      write_entry.dest = s_axis_tdest;
-      write_entry.slot = s_axis_tuser[45:40];
-      write_entry.lba = s_axis_tuser[39:0];
-      write_entry.data = s_axis_tdata;
+      write_entry.tlast = beat_tlast;
+      write_entry.dest = beat_dest;
+      write_entry.slot = beat_user[45:40];
+      write_entry.lba = beat_user[39:0];
+      write_entry.data = beat_data;
     end
   end
 
   // queue storage
-  // an entry is written whenever the port may deliver, so tvalid stays off the wide enables
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if ((s_axis_tready | insert) && write_pointer == POINTER_BITS'(i)) begin
+      if (entry_enable && write_pointer == POINTER_BITS'(i)) begin
         entries[i] <= write_entry;
       end
     end
   end
 
-  assign push = beat_accept | insert;
+  assign push = beat_write | insert;
   assign pop = (count != '0) & (~head_valid | head_consume);
 
   always_ff @(posedge clk) begin
@@ -153,18 +154,106 @@ module xwb_ingress_queue #(
   end
 
   // ready and command insertion
-  // the pop of this cycle is left out of the room check to keep the dispatch decision off the ready flop
-  assign room_after_push = push ? (count < (POINTER_BITS+1)'(DEPTH - 1)) : (count < (POINTER_BITS+1)'(DEPTH));
-  assign insert_next = core_ready & command_pending & ~insert & boundary_next & room_after_push;
+  // the pop of this cycle is left out of the room checks to keep the dispatch decision off the ready flop
+  if (!xwb_grade::INGRESS_PORT_STAGE) begin : g_port
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s_axis_tready <= 1'b0;
-      insert <= 1'b0;
-    end else begin
-      s_axis_tready <= core_ready & ~insert_next & room_after_push;
-      insert <= insert_next;
+    logic beat_accept;
+    logic boundary_next;
+    logic room_after_push;
+    logic insert_next;
+
+    assign beat_accept = s_axis_tvalid & s_axis_tready;
+    assign beat_write = beat_accept;
+    assign beat_tlast = s_axis_tlast;
+    assign beat_dest = s_axis_tdest;
+    assign beat_user = s_axis_tuser;
+    assign beat_data = s_axis_tdata;
+
+    // an entry is written whenever the port may deliver, so tvalid stays off the wide enables
+    assign entry_enable = s_axis_tready | insert;
+
+    assign boundary_next = beat_accept ? s_axis_tlast : at_boundary;
+    assign room_after_push = push ? (count < (POINTER_BITS+1)'(DEPTH - 1)) : (count < (POINTER_BITS+1)'(DEPTH));
+    assign insert_next = core_ready & command_pending & ~insert & boundary_next & room_after_push;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        s_axis_tready <= 1'b0;
+        insert <= 1'b0;
+      end else begin
+        s_axis_tready <= core_ready & ~insert_next & room_after_push;
+        insert <= insert_next;
+      end
     end
+
+  end else begin : g_port_stage
+
+    logic         stage_valid;
+    logic         stage_hold;
+    logic         stage_tlast;
+    logic [2:0]   stage_dest;
+    logic [45:0]  stage_user;
+    logic [255:0] stage_data;
+    logic         port_boundary;
+    logic         next_is_last;
+    logic         hold_for_command;
+    logic [POINTER_BITS+1:0] granted;
+    logic         insert_next;
+
+    // port stage
+    // a command takes the write of this cycle, and the staged beat waits behind it with ready low.
+    // the data registers load in all other cycles, so that the ready register drives few loads
+    assign stage_hold = stage_valid & insert;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid <= 1'b0;
+      end else begin
+        stage_valid <= s_axis_tready ? s_axis_tvalid : stage_hold;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!stage_hold) begin
+        stage_tlast <= s_axis_tlast;
+        stage_dest <= s_axis_tdest;
+        stage_user <= s_axis_tuser;
+        stage_data <= s_axis_tdata;
+      end
+    end
+
+    assign beat_write = stage_valid & ~insert;
+    assign beat_tlast = stage_tlast;
+    assign beat_dest = stage_dest;
+    assign beat_user = stage_user;
+    assign beat_data = stage_data;
+    assign entry_enable = push;
+
+    // port state before the beat of this cycle, which is not known here
+    assign port_boundary = stage_valid ? stage_tlast : at_boundary;
+    assign next_is_last = ~in_tail & (stage_valid ? ~stage_tlast & beat_index == 7'd126 : last_index);
+
+    // a boundary is seen a cycle late, so a command placed at it goes ahead of a beat taken in that
+    // cycle, which waits in the stage while ready is low. A waiting command drops ready behind a
+    // possible beat 127 instead, so that it follows a whole lba in the cycle after its last beat
+    assign hold_for_command = command_pending & next_is_last & s_axis_tready;
+
+    // entries once every granted beat and command is written
+    assign granted = (POINTER_BITS+2)'(count) + (POINTER_BITS+2)'(push) + (POINTER_BITS+2)'(stage_hold) +
+                     (POINTER_BITS+2)'(s_axis_tready);
+    assign insert_next = core_ready & command_pending & ~insert & port_boundary & (granted < (POINTER_BITS+2)'(DEPTH));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        s_axis_tready <= 1'b0;
+        insert <= 1'b0;
+      end else begin
+        s_axis_tready <= core_ready & ~(insert_next & s_axis_tready) & ~hold_for_command &
+                         (granted + (POINTER_BITS+2)'(insert_next) < (POINTER_BITS+2)'(DEPTH));
+        insert <= insert_next;
+      end
+    end
+
   end
 
   assign command_inserted = insert;
@@ -225,6 +314,13 @@ module xwb_ingress_queue #(
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) push |-> count < (POINTER_BITS+1)'(DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(insert && beat_accept));
+
+  if (!xwb_grade::INGRESS_PORT_STAGE) begin : g_port_checks
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(insert && g_port.beat_accept));
+  end else begin : g_port_stage_checks
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      s_axis_tready |-> !g_port_stage.stage_hold);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) insert |-> at_boundary);
+  end
 
 endmodule

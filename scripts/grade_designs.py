@@ -4,7 +4,8 @@
 design.json (the top) and designs/xwb_slice.json describe the 1200 grade. For every other grade in
 constraints/grades.txt this writes designs/xwb_top_GRADE.json and designs/xwb_slice_GRADE.json,
 equal to them but for the core clock's period and target, which the grade's sign-off
-configuration reads (the bench then runs at +period_ns of that period).
+configuration reads (the bench then runs at +period_ns of that period), and for the grade's
+package (rtl/grade/xwb_grade_GRADE.sv) in place of the 1200 one, wherever a file list names it.
 
     scripts/grade_designs.py           write the files
     scripts/grade_designs.py --check   fail if a committed file differs from what it would write
@@ -15,6 +16,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SOURCES = {"xwb_top": (ROOT / "design.json", "clk_core"), "xwb_slice": (ROOT / "designs/xwb_slice.json", "clk")}
+BASE_PACKAGE = "rtl/grade/xwb_grade_1200.sv"
 
 
 def grades():
@@ -31,13 +33,22 @@ def grades():
     return table
 
 
-def design_for(source, clock, period):
+def design_for(source, clock, grade, period):
     design = json.loads(source.read_text())
     found = [entry for entry in design["clocks"] if entry["port"] == clock]
     if len(found) != 1:
         sys.exit(f"grade_designs: FAIL, {source.name} has {len(found)} clocks on port {clock}")
     found[0]["period_ns"] = period
     found[0]["target_ns"] = period
+
+    package = f"rtl/grade/xwb_grade_{grade}.sv"
+    if not (ROOT / package).exists():
+        sys.exit(f"grade_designs: FAIL, grade {grade} has no package {package}")
+    lists = [design["files"], design["bench"]["files"]]
+    if sum(files.count(BASE_PACKAGE) for files in lists) != 1:
+        sys.exit(f"grade_designs: FAIL, {source.name} does not name {BASE_PACKAGE} exactly once")
+    for files in lists:
+        files[:] = [package if name == BASE_PACKAGE else name for name in files]
     return json.dumps(design, indent=2) + "\n"
 
 
@@ -56,7 +67,7 @@ def main():
             if grade == "1200":
                 continue
             target = ROOT / f"designs/{level}_{grade}.json"
-            text = design_for(source, clock, period)
+            text = design_for(source, clock, grade, period)
             if check:
                 if not target.exists() or target.read_text() != text:
                     differ.append(str(target.relative_to(ROOT)))

@@ -2,7 +2,7 @@ TB_BUILD := $(BUILD)/tb
 TB_RUNS := workload single_channel latency rewrite rewrite_last keys malformed backpressure core_reset ahb_reset core_reset_command both_resets
 TB_PERIOD_NS ?= $(CORE_PERIOD_NS)
 TB_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v)
-TB_RTL := rtl/xwb_pkg.sv $(filter-out rtl/xwb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_RTL := $(GRADE_PACKAGE) rtl/xwb_pkg.sv $(filter-out rtl/xwb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES := $(TB_RTL) $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) tb/xwb_tb_pkg.sv tb/xwb_tb.sv
 TB_VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xwb_tb
 
