@@ -9,7 +9,11 @@ MACRO_LIBERTY := $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram7_64x2
 
 # a copy of the package may stand in for the committed one (CIPHER_STAGES trials)
 RTL_PACKAGE ?= rtl/xwb_pkg.sv
-RTL_FILES = $(RTL_PACKAGE) $(filter-out rtl/xwb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+GRADE_PACKAGE := rtl/grade/xwb_grade_$(GRADE).sv
+ifeq ($(wildcard $(GRADE_PACKAGE)),)
+$(error grade $(GRADE) has no package $(GRADE_PACKAGE))
+endif
+RTL_FILES = $(GRADE_PACKAGE) $(RTL_PACKAGE) $(filter-out rtl/xwb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 SYNTH_DIR ?= $(BUILD)/synth
 SLICE_SYNTH ?= $(SYNTH_DIR)/xwb_slice
