@@ -303,21 +303,31 @@ since the models did not change.
        outer slices' rewrite point past the ``rewrite_last`` sweep. The plan
        counted added stages only against the admission lockout (row S9).
      - high
-     - No stage has been added at 1400 so far, so the lockout, the bound of
-       beat 8 and the sweep are those of 1200. A stage at the ingress port is
-       the remedy under study for the port's timing (1400 trials).
-     - ``rewrite`` and ``rewrite_last`` passed at ``+period_ns=0.7142`` in
-       the bench run of row G1, and CI runs the bench at 1400 on every
-       landing (``bench-1400``).
+     - Made. At 1400 one stage registers the ingress port
+       (``INGRESS_PORT_STAGE``), and none is added on the trunk or the
+       branches. The stage holds one of the beats that the queue held
+       before, so the header that reaches the head a cycle later stops the
+       port a cycle sooner: the lockout stays 7 and the bound beat 8, with
+       its least margin of one cycle. The ``rewrite_last`` load sweep reaches
+       its first abort word at a delay of 7 cycles on the outer slices and 6
+       on the middle ones (6 and 5 at 1200), within the sweep.
+     - The bench at 1400 (all twelve runs, ``rewrite`` and ``rewrite_last``
+       among them, with the bound at beat 8), ``make bench-contract-bad`` and
+       ``make bench-admission-bad`` at ``GRADE=1400`` (the bound at beat 7
+       and the lockout at 6 each fail), and CI's ``bench-1400`` on every
+       landing. The bench does not reach the branch in which a beat waits in
+       the stage behind a key command (branch coverage of the queue at 1400);
+       a random harness of the queue and dispatch, outside the project,
+       reached it 49 to 144 times a run. This is a listed weakness.
    * - G3
      - With only the period set per grade, every RTL fix for 1400 enters
        1200 as well. 1200 then no longer builds release 1.0.1, its interface
        counts change, and ``bench_first_word_cycles`` moves from 40 to 41,
        outside the record's 2% band.
      - high
-     - Made. The period is the only setting that differs by grade so far;
-       an RTL change for 1400 stands behind a grade setting whose 1200 value
-       builds the RTL of 1.0.1.
+     - Made. Each RTL change for 1400 stands behind a constant of the grade
+       package (``rtl/grade/xwb_grade_GRADE.sv``), whose 1200 value builds
+       the RTL of 1.0.1. The ingress port stage is the only one so far.
      - ``make equiv-release`` proves the synthesized netlists of both levels
        at 1200 equal to those that ``f7a1e50`` synthesizes from its own tree
        (both EQUIVALENT); ``make equiv-release-bad`` shows it failing on one

@@ -291,6 +291,29 @@ everything behind it, beats for other channels and key commands included, and
 ``s_axis_tready`` is low once the queue is full. ``s_axis_tready`` is also low
 in the cycle a key command enters and while the core reset is in effect.
 
+At the 1400 speed grade each beat passes a register stage at the port before
+the queue, and ``s_axis_tready`` is low in two more cases: in the cycle after
+a beat that may be beat 127 of an LBA while a key command waits, and for one
+cycle when a key command enters ahead of a beat that was handshaken in the
+cycle before. The order of beats and key commands, the admission lockout
+(7 cycles) and the rewrite bound (beat 8) are the same at both grades. Counts
+that differ by grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - count
+     - 1200
+     - 1400
+   * - register stages from the port to the queue
+     - 0
+     - 1
+   * - cycles a waiting header may stand at the head before the port stops
+       taking beats
+     - 1
+     - 0
+
 Each slice drives a registered ``admit_ok`` to the top. It is 1 when at least
 one of the slice's two bank pairs p is admissible:
 
