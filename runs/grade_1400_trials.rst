@@ -121,8 +121,61 @@ setup at SS or hold at FF was out of the window above. Attempt 2 was
 taken out of the flow; attempt 3 stays, since it makes the fix stage read
 what sign-off reads.
 
+Port stage
+----------
+
+T6 is the first layout with the ingress port stage of 1400 (commit
+``cf1aa3e``, with ``cfe9e7f``'s fix stage): every ``s_axis`` input enters a
+register at the port, and the queue works on the staged beat. The top's
+sign-off of ``slack`` and ``clocks`` then failed on one end only, by 0.28 ps
+of setup at SS (``s_axis_tdata[174]`` to ``stage_data[174]``, whose path
+carries the hold padding of the port's aim); every hold item passed (worst
++4.3 ps), and ``clocks`` passed its 27 items. The slice was laid out
+anew from the netlist of T4.
+
+=================  ======  =====  =======  ======
+class (T6)         slack   data   capture  setup
+=================  ======  =====  =======  ======
+round loop         +16.6   620    595      32
+key schedule       +15.2   626    610      31
+tweak engine       +23.3   628    605      30
+bank read          +129.9  518    609      34
+SRAM write         +8.8    568    582      50
+trunk hop          +64.2   493    597      61
+stat to branch     +82.4   456    585      62
+channel out        +25.5   229    607      335
+ingress stage      -24.2   212    593      16
+channel ready      -36.0   243    615      18
+=================  ======  =====  =======  ======
+
+Flat timing of T6 failed at SS only: -37 ps setup on ``ch5_ready`` into slice
+5's serializer (``frame_done``), total -5.24 ns, with every hold item met
+(+24 ps at SS, +7 ps at FF) and the scan modes passing (+147 / +23 ps at SS,
++293 / +5 ps at FF). Flat timing counts the port budgets from the mean of
+both levels' registers, and in T6 the slices' registers stood 23 ps after the
+top's at SS (657.9 against 634.8 ps), where in the release run of 1.0.1 the
+top's stood 4 ps after the slices'. The tree stage had placed the top's
+registers at 668.0 ps on estimated wires; routed, they came 33 ps earlier
+(20 ps at 1.0.1), while the slices' arrived as their views give. Each port
+path that flat timing times from that mean starts about 21 ps later than in
+the top's sign-off. The
+``ch_ready`` path held 108 ps of hold buffers at SS, 30 ps at the top and
+78 ps in the slice, where the layout pads the channel port's hold 25 ps
+beyond its budget (``channel_hold_margin``) so that flat timing holds at FF.
+A slice constraint that counted 20 ps of the top's port buffer and wire as
+the input's minimum delay (T7) left the layout unchanged, since the layout
+sets that minimum itself, and was taken back. As with the ingress port
+before its stage, the path that ``ch_ready`` takes into the serializer's
+``frame_done`` is its own shortest path, so each picosecond of hold padding
+at FF costs about 2.4 ps of setup at SS.
+
+``make check-cells`` on T6: the slice 31,363 cells (SLVT 1.1%, LVT 27.0%,
+hold buffers 3.6% of cell area), the top 25,868 (SLVT 0.1%, LVT 23.8%, hold
+buffers 6.2%).
+
 Not run
 -------
 
-No whole sign-off, IR drop, skew, scan or hand-off ran at 1400. The slice's
-sign-off of T3 ran ``slack`` only.
+No whole sign-off, IR drop, skew, scan or hand-off ran at 1400 on T1 to T6.
+The slice's sign-off of T3 ran ``slack`` only; a whole sign-off of T6's slice
+was stopped when T7 changed the slice's constraints.

@@ -86,3 +86,6 @@ grade1400_t1_flat_func_slow,2026-12-27,ccb413b (slice laid out at budget 500),xw
 grade1400_t1_flat_func_fast,2026-12-27,ccb413b (slice laid out at budget 500),xwb_top,flat,0.126,,-0.008,,,,
 grade1400_t3_signoff_slice,2026-12-27,ccb413b,xwb_slice,signoff slack,0.0095,,0.0072,,,,
 grade1400_t3_signoff_top,2026-12-27,ccb413b (beat counter clocked late),xwb_top,signoff slack,-0.0077,,-0.0321,,,,
+grade1400_t6_signoff_top,2026-12-27,cf1aa3e,xwb_top,signoff slack clocks,-0.0003,-0.0003,0.0043,,,,
+grade1400_t6_flat_func_slow,2026-12-27,cf1aa3e,xwb_top,flat,-0.037,-5.240,0.024,,,,
+grade1400_t6_flat_func_fast,2026-12-27,cf1aa3e,xwb_top,flat,0.120,,0.007,,,,
