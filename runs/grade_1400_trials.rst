@@ -173,9 +173,38 @@ at FF costs about 2.4 ps of setup at SS.
 hold buffers 3.6% of cell area), the top 25,868 (SLVT 0.1%, LVT 23.8%, hold
 buffers 6.2%).
 
+Whole slice sign-off and own checks
+-----------------------------------
+
+On the layouts of commit ``5dfd47e`` at 1400 (T8, the same databases as T6),
+a whole sign-off of the slice (``signoff run signoff/xwb_slice_1400.toml``)
+passed 27 checks and failed ``ir``: VDD dropped 0.42% at
+``clkbuf_leaf_2_clk`` (2.94 mV), against the slice's limit of 0.4%, at
+37.6 mW of workload power (31.9 mW at 1200, whose drop was 0.23%). Its
+figures: setup +9.5 ps at SS (``in_first`` into bank 1's chip enable) and
+hold +7.2 ps at FF in the functional mode, +2,066 ps and +7.2 ps in the scan
+modes; 26,739 cells from synthesis; bench rate 5.6007 GB/s a slice and
+first word 40 cycles after the last beat.
+
+=====================  ======================================================
+own check (T8)         result
+=====================  ======================================================
+``check-floorplan``    passed (32,080 placed cells at the top)
+``check-reset-x``      passed at both levels
+``check-cells``        passed: slice 31,363 cells, SLVT 1.1%, LVT 27.0%, hold
+                       buffers 3.6%; top 25,868, SLVT 0.1%, LVT 23.8%, hold
+                       buffers 6.2%
+``check-scan``         passed: 4 slice chains of 1,838 to 1,839 flops, 16 top
+                       chains of 3,676 to 5,295
+``flat-timing``        failed at SS, -37 ps on ``ch5_ready`` (as T6)
+``clock-skew``         passed: core-clock groups 56, 18, 19, 23 ps at SS and
+                       43, 13, 14, 17 at FF; shift groups 40, 28, 27, 25 and
+                       67, 27, 29, 34; phase offsets 0.932 to 1.061 ns
+=====================  ======================================================
+
 Not run
 -------
 
-No whole sign-off, IR drop, skew, scan or hand-off ran at 1400 on T1 to T6.
-The slice's sign-off of T3 ran ``slack`` only; a whole sign-off of T6's slice
-was stopped when T7 changed the slice's constraints.
+``make ir-drop`` and the hand-off have not run at 1400. The slice's sign-off
+of T3 ran ``slack`` only; a whole sign-off of T6's slice was stopped when T7
+changed the slice's constraints, and ran again on T8.
