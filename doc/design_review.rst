@@ -331,7 +331,9 @@ since the models did not change.
      - ``make equiv-release`` proves the synthesized netlists of both levels
        at 1200 equal to those that ``f7a1e50`` synthesizes from its own tree
        (both EQUIVALENT); ``make equiv-release-bad`` shows it failing on one
-       XOR2 made XNOR2. ``make signoff`` at 1200 runs it. 1200's sign-off
+       XOR2 made XNOR2. ``make signoff`` at 1200 runs it. ``make route
+       views gds`` at 1200 on commit ``f31a7d8`` gave final DEFs of both
+       levels equal to those of the release run of 1.0.1. 1200's sign-off
        against its record has not run since the grades were added.
    * - G4
      - A stage added on the bank-read path was charged only against the
