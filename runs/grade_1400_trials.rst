@@ -176,7 +176,7 @@ buffers 6.2%).
 Whole slice sign-off and own checks
 -----------------------------------
 
-On the layouts of commit ``5dfd47e`` at 1400 (T8, the same databases as T6),
+On the layouts of commit ``1bff07d`` at 1400 (T8, the same databases as T6),
 a whole sign-off of the slice (``signoff run signoff/xwb_slice_1400.toml``)
 passed 27 checks and failed ``ir``: VDD dropped 0.42% at
 ``clkbuf_leaf_2_clk`` (2.94 mV), against the slice's limit of 0.4%, at
