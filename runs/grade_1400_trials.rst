@@ -173,6 +173,12 @@ at FF costs about 2.4 ps of setup at SS.
 hold buffers 3.6% of cell area), the top 25,868 (SLVT 0.1%, LVT 23.8%, hold
 buffers 6.2%).
 
+T9 gave the fix stage SLVT hold buffers at 1400, whose delay at SS is 1.69
+times that at FF (LVT 1.80, RVT 1.96, from the kit's BUFx2 tables). The top's
+sign-off of ``slack`` read the same -0.28 ps and +4.3 ps as T6, since the
+padding on that path was placed by the earlier stages' repair, and the change
+was taken back.
+
 Whole slice sign-off and own checks
 -----------------------------------
 
