@@ -292,9 +292,9 @@ since the models did not change.
        0.8333 ns is.
      - The goals ``period_ns`` at most 0.7142 and ``bench_min_slice_gbps`` at
        least 5.6 in ``signoff/grade_1400.toml``, which both 1400
-       configurations include. The slice's whole sign-off at 1400 passed
-       ``goals`` (0.7142 ns, 5.6007 GB/s a slice); the top's whole sign-off
-       at 1400 has not passed.
+       configurations include. The whole sign-offs of the slice and of the
+       top at 1400 both passed ``goals`` (0.7142 ns, 5.6007 GB/s a slice),
+       though neither run passed as a whole.
    * - G2
      - A register stage at the ingress port, or a hop register on the trunk
        or a branch, delays the probe to an outer slice by a cycle. The

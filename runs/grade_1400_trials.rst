@@ -192,6 +192,15 @@ hold +7.2 ps at FF in the functional mode, +2,066 ps and +7.2 ps in the scan
 modes; 26,739 cells from synthesis; bench rate 5.6007 GB/s a slice and
 first word 40 cycles after the last beat.
 
+A whole sign-off of the top on the same layouts
+(``signoff run signoff/xwb_top_1400.toml``) passed 27 checks and failed three:
+``slack`` (the one end of T6, -0.28 ps), ``levels`` (the slice's run failed
+``ir``) and ``record`` (no 1400 row yet). ``clocks``, ``electrical``,
+``drc``, ``lvs``, ``power`` and ``goals`` passed; power at the workload is
+321.2 mW (272.4 mW at 1200), and the top's IR drop is 1.73% on VDD and 1.68%
+on VSS against its 2%. Both runs' excerpts are
+``runs/signoff_xwb_slice_1400.txt`` and ``runs/signoff_xwb_top_1400.txt``.
+
 =====================  ======================================================
 own check (T8)         result
 =====================  ======================================================
