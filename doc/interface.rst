@@ -311,7 +311,7 @@ that differ by grade:
      - 1
    * - cycles a waiting header may stand at the head before the port stops
        taking beats
-     - 1
+     - 1 for the first wait after the queue was empty, otherwise 0
      - 0
 
 Each slice drives a registered ``admit_ok`` to the top. It is 1 when at least
@@ -380,9 +380,11 @@ together only under a condition on the buffer manager:
 
 Sending whole LBAs round-robin over the eight channels meets the second
 point, because each slice then receives one LBA every 1,024 cycles, the time it
-needs to send one. Every cycle in which a header waits, every beat of a dropped
-LBA and every key command (one cycle each) costs ingress cycles that no slice
-gets back.
+needs to send one. Every cycle in which a header waits (at 1200 save the first
+wait after the queue was empty, see Ingress queue and admission), every beat of
+a dropped LBA and every key command costs ingress cycles that no slice gets
+back. Every key command costs its own cycle, and the header behind it waits a
+cycle for its probe.
 
 Malformed LBAs
 --------------
@@ -434,6 +436,10 @@ has ``ch<k>_last``, no word has ``ch<k>_abort``, and ``ch<k>_lba`` is the LBA
 number on every word. Frames on a channel leave in the order their LBAs were
 accepted, with the exceptions given under Rewrite of a live LBA. Frames of
 different channels are independent.
+
+With its slice idle and ``ch<k>_ready`` 1, word 0 of a frame is offered 41
+cycles after the LBA's last beat is handshaken at the port (40 for slices 3
+and 4), at either grade.
 
 Marks
 -----
@@ -489,7 +495,10 @@ probe for the new header reaches the slice after the new header is handshaken
 at the port, and the slice acts on it two cycles later. That cycle is the
 rewrite point. Counting the new header as beat 0, it comes before the port
 takes beat 8, which belongs to the new copy or, behind a copy of eight beats
-or fewer, to a later LBA. Beat 5 can only be taken after the header has left
+or fewer, to a later LBA, and no later than five cycles after the new header
+reaches the head of the ingress queue, whether or not it then waits there for
+admission. That is the seventh cycle after its handshake when nothing is
+queued ahead of it (the eighth at 1400), whether or not more beats follow. Beat 5 can only be taken after the header has left
 the queue head, but the probe still travels to an outer slice, so beat 7 can
 be taken in the cycle of the rewrite point and a short copy can be taken whole
 before it. The outcome depends on the state of the old frame at the rewrite
@@ -544,7 +553,9 @@ A third copy is settled in the same way, because all beats of the second copy
 reach the slice before the third header. A rewrite never affects the same LBA
 number on another channel. A checker that sees only the ports accepts the
 outcome of any cycle after the new header's handshake and before the port
-takes beat 8 counted from it.
+takes beat 8 counted from it, and no later than five cycles after the new
+header reaches the head of the ingress queue (the seventh cycle after its
+handshake when nothing is queued ahead of it, the eighth at 1400).
 
 Registers
 =========
@@ -585,7 +596,9 @@ its data phase.
      - ``STATUS``
      - R
      - [0] ``CMD_BUSY`` a command is in flight, [1] ``CORE_RESET`` the core
-       side is in reset
+       side is in reset: 1 from at most 4 ``clk_core`` plus 3 ``hclk``
+       cycles after ``rst_core_n`` falls until at most 7 ``clk_core`` plus 3
+       ``hclk`` cycles after it rises
      - 0, 2 during a core reset
    * - 0x030
      - ``CNT_DROP_SHORT``
@@ -755,6 +768,10 @@ Transfers around a reset
 
 No port takes a transfer while the logic behind it is in reset.
 
+- The core reset takes effect at the ports within 7 ``clk_core`` cycles after
+  ``rst_core_n`` falls: ``s_axis_tready`` is 0 after the fourth rising edge of
+  ``clk_core`` after the fall, and every ``ch<k>_valid`` after the fifth or
+  sixth.
 - ``s_axis_tready`` is 0 from the time the core reset takes effect until the
   last stage of the core reset pipeline is clear, and it rises no earlier than
   the cycle in which the last channel offers its reset word. A beat handshaken before
@@ -765,8 +782,11 @@ No port takes a transfer while the logic behind it is in reset.
   it is the reset word, and frames follow it normally.
 - An AHB-Lite transfer whose address phase comes while the ``hclk`` reset
   pipeline is not clear, including the first cycle after ``hresetn`` rises,
-  is held with ``hreadyout`` = 0 until the pipeline is clear and then
-  completes by the usual rules. A write held in this way takes effect.
+  is held with ``hreadyout`` = 0 until the pipeline is clear, for at most 5
+  ``hclk`` cycles after ``hresetn`` rises, and then completes by the usual
+  rules. A transfer whose address phase is in the first cycle after the rise
+  completes 4 ``hclk`` cycles after it. A write held in this way takes
+  effect.
 - A transfer in its data phase when ``hresetn`` falls may complete or not. A
   ``KEY_CMD`` write cut in this way issues its command once or not at all.
 - While ``STATUS.CORE_RESET`` is 1, key writes get ERROR and reads of the

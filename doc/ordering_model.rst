@@ -137,8 +137,8 @@ them.
    The interface allows this outcome for a probe in the cycle in which the last word is loaded,
    next to the whole frame and the whole frame with a cancel frame.
 #. A re-armed slot keeps its place in the order queue (held slots never leave it). It starts after
-   the frames that started while it was held, and before every frame accepted after it. Moving it
-   to the front would send it ahead of older frames that had not started.
+   the frames that started while it was held, and before every frame accepted after it that has not
+   started. Moving it to the front would send it ahead of older frames that had not started.
 #. Without an ACTIVE slot, the issue time left counts as zero. When no READY slot can start, the
    RECEIVING slot is next in line.
 #. A header is placed in a FREE slot of a pair that is not read now and will not be read within

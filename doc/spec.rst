@@ -523,10 +523,11 @@ window for the queue's logic between setup at SS and hold at FF
 for hold buffers. ``s_axis_tready`` counts the staged beat in the queue's room,
 so a stream whose head moves every cycle still takes one beat per cycle, and
 each cycle that a header waits at the head costs one port cycle, where at 1200
-the first is absorbed. A key command sees the LBA boundary a cycle late: it
-enters ahead of a beat taken in that cycle, which waits in the stage while
-``s_axis_tready`` is low, and a waiting command drops ``s_axis_tready`` after
-a beat that may be beat 127, so that it follows a whole LBA at once. The
+the first wait after the queue was empty is absorbed. A key command sees the
+LBA boundary a cycle late: it enters ahead of a beat taken in that cycle, which
+waits in the stage while ``s_axis_tready`` is low, and a waiting command drops
+``s_axis_tready`` after a beat that may be beat 127, so that it follows a whole
+LBA at once. The
 stage does not move the admission lockout or the rewrite bound of beat 8
 (design review rows S8, S9 and G2): the header reaches the head a cycle later,
 but the stage holds one of the beats that the queue held before.
