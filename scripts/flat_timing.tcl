@@ -44,9 +44,46 @@ foreach slice [get_cells u_slice*] {
   read_spef -path [get_full_name $slice] $inputs/xwb_slice.spef
 }
 
-# the top's own constraints, the slice's inner paths timed by the top's clocks
+# Every port that the constraints give a budget in the mode, and every port and pin that a false
+# path names, is noted as they are read, for the check of untimed budgets below. Each wrapper
+# passes its command as one list, since the timer reads the calling frames' commands as lists.
+set budget_ports [dict create]
+set cut_ports [dict create]
+set cut_pins {}
+proc note_objects {objects budget} {
+  foreach object $objects {
+    if {[string match *_p_Port $object]} {
+      dict set ::[expr {$budget ? "budget_ports" : "cut_ports"}] [get_full_name $object] $object
+    } elseif {!$budget && [string match *_p_Pin $object]} {
+      lappend ::cut_pins $object
+    }
+  }
+}
+rename set_input_delay ::noted_set_input_delay
+proc set_input_delay {args} {
+  note_objects [lindex $args end] 1
+  set command [linsert $args 0 ::noted_set_input_delay]
+  uplevel 1 $command
+}
+rename set_output_delay ::noted_set_output_delay
+proc set_output_delay {args} {
+  note_objects [lindex $args end] 1
+  set command [linsert $args 0 ::noted_set_output_delay]
+  uplevel 1 $command
+}
+rename set_false_path ::noted_set_false_path
+proc set_false_path {args} {
+  foreach argument $args {
+    note_objects $argument 0
+  }
+  set command [linsert $args 0 ::noted_set_false_path]
+  uplevel 1 $command
+}
+
+# the top's own constraints, the slice's inner paths timed by the top's clocks; another file
+# of constraints may stand in for them, for the check's own failing case
 set clock_tree_built 1
-source constraints/xwb_top_$mode.sdc
+source [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/xwb_top_$mode.sdc"}]
 set_propagated_clock [all_clocks]
 
 if {[info exists load_only]} {
@@ -174,9 +211,67 @@ foreach {check side} {setup max hold min} {
     break
   }
 }
+# A port with a budget in the mode must start or end a timed path in it. Case analysis that holds
+# the port, or every path behind it, at a constant leaves the budget timing nothing, and
+# check_setup does not list such a port, since it is no unconstrained endpoint. One search from
+# all budgeted inputs and one to all budgeted outputs find most ports, and each port left is asked
+# alone. A port that a false path names, directly or by a pin that the port reaches, and an input
+# whose net reaches no pin, is listed and not counted.
+set inputs {}
+set outputs {}
+dict for {name port} $budget_ports {
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs $port
+  }
+}
+set timed [dict create]
+foreach side {max min} {
+  if {[llength $inputs]} {
+    foreach path [find_timing_paths -from $inputs -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+      dict set timed [get_full_name [get_property $path startpoint]] 1
+    }
+  }
+  if {[llength $outputs]} {
+    foreach path [find_timing_paths -to $outputs -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+      dict set timed [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+}
+if {[llength $cut_pins]} {
+  foreach start [get_fanin -to $cut_pins -flat -startpoints_only] {
+    set start_name [get_full_name $start]
+    if {[string first / $start_name] < 0} {
+      dict set cut_ports $start_name $start
+    }
+  }
+}
+set untimed 0
+dict for {name port} $budget_ports {
+  if {[dict exists $timed $name]} {
+    continue
+  }
+  set direction [get_property $port direction]
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  if {[llength [find_timing_paths $side $port -path_delay min_max -group_path_count 1]]} {
+    continue
+  }
+  set net [get_nets -quiet [string map {[ \[ ] \] * \* ? \?} $name]]
+  if {[dict exists $cut_ports $name]} {
+    puts "cut budget $name ($direction), no timed path, a false path names it or a pin behind it"
+  } elseif {$direction eq "input" && $net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0} {
+    puts "unread budget $name ($direction), the port reaches no pin"
+  } else {
+    puts "untimed budget $name ($direction), no timed path in mode $mode"
+    incr untimed
+  }
+}
+puts [format "budget ports %d, untimed %d" [dict size $budget_ports] $untimed]
+
 set setup_wns [expr {[worst_slack -max] / 1000.0}]
 set setup_tns [expr {[total_negative_slack -max] / 1000.0}]
 set hold_wns [expr {[worst_slack -min] / 1000.0}]
 set hold_tns [expr {[total_negative_slack -min] / 1000.0}]
-puts [format "result %s %s %.3f %.3f %.3f %.3f %d %d" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns \
-  $unannotated $setup_faults]
+puts [format "result %s %s %.3f %.3f %.3f %.3f %d %d %d" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns \
+  $unannotated $setup_faults $untimed]

@@ -42,16 +42,19 @@ $(FLAT_BUILD)/%.status: $(FLAT_INPUTS)/xwb_slice.spef $(FLAT_INPUTS)/xwb_top.spe
 	  scripts/flat_timing.tcl > $(@D)/$*.log 2>&1; echo $$? > $@
 
 # The table takes each session's result line. A run fails on an exit status other than 0, slack
-# under the limit, an unannotated driver or a warning of check_setup.
+# under the limit, an unannotated driver, a warning of check_setup or a port whose budget in the
+# mode times no path.
 flat_table = awk -v limit=$(FLAT_MIN_SLACK) ' \
-  BEGIN { printf "%-8s %-6s %12s %12s %12s %12s %11s %11s  %s\n", "mode", "corner", "setup_wns_ns", "setup_tns_ns", \
-    "hold_wns_ns", "hold_tns_ns", "unannotated", "check_setup", "verdict" } \
+  BEGIN { printf "%-8s %-6s %12s %12s %12s %12s %11s %11s %7s  %s\n", "mode", "corner", "setup_wns_ns", "setup_tns_ns", \
+    "hold_wns_ns", "hold_tns_ns", "unannotated", "check_setup", "untimed", "verdict" } \
   FNR == 1 { status = $$0; report = FILENAME; sub(/status$$/, "log", report); found = 0; \
     while ((getline line < report) > 0) if (line ~ /^result /) { split(line, field, " "); found = 1 } close(report); \
     if (!found) { printf "%-15s no result in %s, exit status %s  FAIL\n", "", report, status; bad++; next } \
-    good = status == 0 && field[4] >= limit && field[6] >= limit && field[8] == 0 && field[9] == 0; if (!good) bad++; \
-    printf "%-8s %-6s %12.3f %12.3f %12.3f %12.3f %11d %11d  %s\n", field[2], field[3], field[4], field[5], field[6], \
-      field[7], field[8], field[9], good ? "ok" : "FAIL" } \
+    if (field[10] == "") { printf "%-15s no count of untimed budgets in %s  FAIL\n", "", report; bad++; next } \
+    good = status == 0 && field[4] >= limit && field[6] >= limit && field[8] == 0 && field[9] == 0 && field[10] == 0; \
+    if (!good) bad++; \
+    printf "%-8s %-6s %12.3f %12.3f %12.3f %12.3f %11d %11d %7d  %s\n", field[2], field[3], field[4], field[5], field[6], \
+      field[7], field[8], field[9], field[10], good ? "ok" : "FAIL" } \
   END { exit bad > 0 }' $(1)
 
 # worst setup and hold of every mode and corner, failed on negative slack or a session fault
@@ -65,8 +68,9 @@ flat-timing-table: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status)
 	@$(call flat_table,$^) && echo "flat-timing: pass, slack at least $(FLAT_MIN_SLACK) ns in every mode and corner" \
 	  || { echo "flat-timing: FAIL, see $(FLAT_BUILD)/MODE_CORNER.log"; exit 1; }
 
-# A slack limit of 10 ns on the same results must fail every run, and a session must fail on
-# a slice parasitics file cut short and on a missing netlist.
+# A slack limit of 10 ns on the same results must fail every run, a session must fail on a slice
+# parasitics file cut short and on a missing netlist, and the table must fail the shift session at
+# FF whose constraints hold scan_en by case analysis.
 FLAT_BAD := $(FLAT_BUILD)/bad
 flat-timing-bad: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status)
 	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/cut $(FLAT_BAD)/missing
@@ -85,7 +89,15 @@ flat-timing-bad: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status)
 	done
 	@grep -q 'xwb_slice.spef line .*syntax error' $(FLAT_BAD)/cut.log || { echo "flat-timing-bad: FAIL, the cut parasitics were not found"; exit 1; }
 	@grep -q "^Error.*xwb_top.v" $(FLAT_BAD)/missing.log || { echo "flat-timing-bad: FAIL, the missing netlist was not found"; exit 1; }
-	@echo "flat-timing-bad: pass, a 10 ns limit failed every run and the sessions failed cut parasitics and a missing netlist"
+	@FLAT_INPUTS=$(FLAT_INPUTS) FLAT_MODE=shift FLAT_CORNER=fast FLAT_SDC=tests/cases/flat_scan_en_constant.sdc timeout $(CHECK_TIMEOUT) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT_BAD)/constant.log 2>&1; \
+	  echo $$? > $(FLAT_BAD)/constant.status
+	@$(call flat_table,$(FLAT_BAD)/constant.status) > $(FLAT_BAD)/constant_table.log 2>&1 \
+	  && { echo "flat-timing-bad: FAIL, scan_en held by case analysis passed"; exit 1; } || true
+	@grep -h '^untimed budget' $(FLAT_BAD)/constant.log | sed 's/^/constant: /'
+	@grep -q '^untimed budget scan_en (input)' $(FLAT_BAD)/constant.log \
+	  || { echo "flat-timing-bad: FAIL, the untimed budget of scan_en was not found"; exit 1; }
+	@echo "flat-timing-bad: pass, a 10 ns limit failed every run and the sessions failed cut parasitics, a missing netlist and an untimed budget"
 
 # skew of clk_core in each group, and of each scan phase with the offsets between them
 clock-skew: flat-inputs
