@@ -189,7 +189,8 @@ $(TOP_LAYOUT)/6_eco.spef: flow/xwb_top/extract.tcl $(TOP_LAYOUT)/6_eco.odb $(SLI
 	  || (tail -20 $(@D)/6_eco_extract.log; false)
 	mv $@.tmp $@
 
-$(TOP_LAYOUT)/7_fix.odb: export FIX_SPEF = $(TOP_LAYOUT)/6_eco.spef
+# private, so that a slice stage rebuilt on the way to this one does not read the top's parasitics
+$(TOP_LAYOUT)/7_fix.odb: private export FIX_SPEF = $(TOP_LAYOUT)/6_eco.spef
 $(TOP_LAYOUT)/7_fix.odb: flow/xwb_top/fix.tcl $(TOP_LAYOUT)/6_eco.odb $(TOP_LAYOUT)/6_eco.spef $(TOP_SETUP)
 	$(call run_layout,$<,$(@D)/7_fix.log)
 
