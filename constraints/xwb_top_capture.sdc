@@ -5,8 +5,8 @@ source $here/xwb_top_clocks.sdc
 # the scan phases pass the muxes
 set_case_analysis 1 [get_ports scan_mode]
 
-# scan_en is low for the capture pulse
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so that its budget in xwb_top_test.sdc times the path to its only load,
+# the west-end register on scan_ph3. The scan enables of the groups come from registers behind it.
 
 # the core and bus clocks are stopped in scan modes, and the muxes do not pass them
 set_case_analysis 0 [get_ports {clk_core hclk}]
