@@ -167,6 +167,74 @@ proc end_slack {name min_max} {
   return $worst
 }
 
+# worst path to an end over every scene
+proc worst_path {name min_max} {
+  set worst {}
+  foreach scene $::hold_scenes {
+    foreach path [find_timing_paths -to [get_pins $name] -path_delay $min_max -scenes $scene] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+  }
+  return $worst
+}
+
+proc through_slack {pin} {
+  set worst 1e9
+  foreach scene $::hold_scenes {
+    foreach path [find_timing_paths -through $pin -path_delay max -scenes $scene] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# An end whose setup takes no buffer before its pin may take one on the branch of its worst hold
+# path that its worst setup path does not pass: before the input of the cell at which the two
+# paths meet. The buffer is kept when every path through it keeps its setup above the floor.
+proc pad_branch {name} {
+  set hold_path [worst_path $name min]
+  set setup_path [worst_path $name max]
+  if {$hold_path eq "" || $setup_path eq ""} {
+    return 0
+  }
+  set setup_pins {}
+  foreach point [get_property $setup_path points] {
+    dict set setup_pins [get_full_name [get_property $point pin]] 1
+  }
+  set branch {}
+  foreach point [get_property $hold_path points] {
+    set pin [get_property $point pin]
+    set pin_name [get_full_name $pin]
+    if {[string first / $pin_name] >= 0 && [get_property $pin direction] eq "input" \
+          && ![dict exists $setup_pins $pin_name]} {
+      set branch $pin
+    }
+  }
+  if {$branch eq ""} {
+    return 0
+  }
+  set hold_before [end_slack $name min]
+  set buffer [insert_buffer -buffer_cell $::fix_hold_buffer -load_pins $branch \
+    -buffer_name hold_branch -net_name hold_branch_net]
+  set buffer_name [get_full_name $buffer]
+  set through [through_slack [get_pins $buffer_name/Y]]
+  set hold_after [end_slack $name min]
+  if {$through < $::fix_hold_setup_floor || $hold_after <= $hold_before} {
+    if {[llength [get_cells -quiet $buffer_name]] != 1} {
+      fail_stage "hold pass: buffer $buffer_name not found to take back"
+    }
+    remove_buffers [list $buffer_name]
+    puts [format "hold pass: %s keeps no branch buffer at %s, setup through it would be %.1f ps" \
+      $name [get_full_name $branch] $through]
+    return 0
+  }
+  puts [format "hold pass: %s gets a branch buffer at %s, hold %.1f to %.1f ps, setup through it %.1f ps" \
+    $name [get_full_name $branch] $hold_before $hold_after $through]
+  return 1
+}
+
 if {$fix_parasitics ne "" && [info exists fix_hold_aim]} {
   if {![info exists fix_port_hold_aim]} {
     set fix_port_hold_aim $fix_hold_aim
@@ -181,7 +249,14 @@ if {$fix_parasitics ne "" && [info exists fix_hold_aim]} {
       $fix_hold_aim $fix_port_hold_aim]
     set progress 0
     dict for {name slack} $ends {
-      if {$name in $refused_ends || [llength [get_pins -quiet $name]] != 1} {
+      if {[llength [get_pins -quiet $name]] != 1} {
+        continue
+      }
+      if {$name in $refused_ends} {
+        if {[info exists fix_branch_buffers] && $fix_branch_buffers && [pad_branch $name]} {
+          incr padded
+          incr progress
+        }
         continue
       }
       set setup_before [end_slack $name max]
@@ -197,6 +272,10 @@ if {$fix_parasitics ne "" && [info exists fix_hold_aim]} {
         remove_buffers [list $buffer_name]
         lappend refused_ends $name
         puts [format "hold pass: %s at %.1f ps hold keeps no buffer, setup would be %.1f ps" $name $slack $setup_after]
+        if {[info exists fix_branch_buffers] && $fix_branch_buffers && [pad_branch $name]} {
+          incr padded
+          incr progress
+        }
         continue
       }
       incr padded

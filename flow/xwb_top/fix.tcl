@@ -11,6 +11,9 @@ set fix_port_hold_aim 25.0
 set fix_hold_buffer BUFx2_ASAP7_75t_R
 # a buffer that would take an end's setup below the functional aim of +10 ps is not kept
 set fix_hold_setup_floor 10.0
+# Such an end is padded on the branch of its hold path that its setup path does not pass. The
+# ingress ends meet there: s_axis_tlast holds and s_axis_tvalid sets up into in_tail.
+set fix_branch_buffers 1
 # at 1400 the port budgets are read again on the extracted wires before the passes below
 set fix_port_reference [expr {$grade eq "1400"}]
 source $flow_dir/common/fix.tcl
