@@ -89,3 +89,10 @@ grade1400_t3_signoff_top,2026-12-27,ccb413b (beat counter clocked late),xwb_top,
 grade1400_t6_signoff_top,2026-12-27,cf1aa3e,xwb_top,signoff slack clocks,-0.0003,-0.0003,0.0043,,,,
 grade1400_t6_flat_func_slow,2026-12-27,cf1aa3e,xwb_top,flat,-0.037,-5.240,0.024,,,,
 grade1400_t6_flat_func_fast,2026-12-27,cf1aa3e,xwb_top,flat,0.120,,0.007,,,,
+scan_en_before_flat_shift_fast,2026-12-28,133e7d4 (scan_en untimed),xwb_top,flat,0.300,,0.007,,,,
+scan_en_before_flat_capture_slow,2026-12-28,133e7d4 (scan_en untimed),xwb_top,flat,0.148,,0.025,,,,
+scan_en_mend_flat_func_fast,2026-12-28,f2cf983,xwb_top,flat,0.223,,-0.006,,,,
+scan_en_mend_signoff_top,2026-12-28,f2cf983,xwb_top,signoff slack,0.0183,,0.0033,,,,
+release_102_flat_func_slow,2026-12-28,b96eeb6,xwb_top,flat,0.019,,0.029,,,,
+release_102_flat_func_fast,2026-12-28,b96eeb6,xwb_top,flat,0.223,,0.003,,,,
+release_102_signoff_top_slack,2026-12-28,b96eeb6,xwb_top,signoff slack,0.0183,,0.0047,,,,
