@@ -217,6 +217,28 @@ own check (T8)         result
                        67, 27, 29, 34; phase offsets 0.932 to 1.061 ns
 =====================  ======================================================
 
+Rebuilt at ``b96eeb6``
+-----------------------
+
+With ``scan_en`` timed in the scan modes and the fix stage's branch buffers
+(``runs/scan_en_budget.rst``), the grade was rebuilt from synthesis on
+2026-12-28 (``make synth route views gds GRADE=1400``) and the top's sign-off
+of ``slack`` ran on it. The slice is unchanged. Slack in ps, setup at SS /
+hold at FF:
+
+=========================  ==================  ===================
+top sign-off               T8 (``cf1aa3e``)     ``b96eeb6``
+=========================  ==================  ===================
+func                       -0.28 / +4.3        -1.14 / +3.6
+shift, capture             +147.1 / +5.1       +158.1 / +4.9
+=========================  ==================  ===================
+
+The one end short is ``s_axis_tdata[23]`` into the port stage, the same class
+of path as T8's. The fix stage's hold pass refused buffers before many of the
+port stage's ends for their setup, and their hold paths share every cell with
+their setup paths, so the branch buffers found no place there. No other
+check, and no flat timing, ran on this rebuild.
+
 Not run
 -------
 
