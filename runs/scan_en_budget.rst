@@ -42,6 +42,13 @@ paths into the slices' ``scan_in`` pins and to ``scan_out``.
 back (``tests/cases/flat_scan_en_constant.sdc``), which must fail on
 ``scan_en``.
 
+No other port with a budget was held constant in any mode: after the mend the
+check counts no untimed port in any of the six sessions. Every budget in the
+constraint files is set on ports. The other ports under case analysis have no
+budget in the mode that holds them: ``scan_mode`` in every mode, ``scan_en``
+in the functional mode, ``clk_core`` and ``hclk`` in the scan modes, and the
+slice's own ``scan_en`` in the slice's scan modes.
+
 The mend and the new layout
 ---------------------------
 
