@@ -28,9 +28,9 @@ layer up to M9, so no chip signal can pass over it.
      - ``scan_clk`` and its phases
 
 The clock and scan figures below come from flat timing of the layouts of the
-release run of 1.0.1 (``make signoff`` from a clean clone of commit
-``f7a1e50``), read with ``make clock-latency`` and ``make clock-skew``. They
-are those of the 1200 speed grade.
+release run of commit ``b96eeb6`` (``make signoff`` from a clean clone of that
+commit), read with ``make clock-latency`` and ``make clock-skew``. They are
+those of the 1200 speed grade.
 
 The block is also built at the 1400 speed grade, with ``clk_core`` at
 0.7142 ns (1.4 GHz) for 5,600 MT/s channels and every other clock, budget and
@@ -116,20 +116,20 @@ figure is given.
    * - ``clk_core``
      - functional
      - 64,515
-     - 694.5
-     - 676.6, 711.3
-     - 34.7
-     - 427.9
-     - 411.7, 449.4
-     - 37.8
+     - 695.1
+     - 676.4, 713.3
+     - 37.0
+     - 428.1
+     - 411.8, 450.3
+     - 38.5
    * - ``hclk``
      - functional
      - 481
-     - 450.1
-     - 445.9, 459.4
-     - 13.4
-     - 277.9
-     - 274.3, 287.2
+     - 449.6
+     - 445.8, 458.5
+     - 12.7
+     - 277.6
+     - 273.7, 286.5
      - 12.8
    * - ``scan_clk``
      - every mode
@@ -143,42 +143,42 @@ figure is given.
    * - ``scan_ph0``
      - shift, capture
      - 20,879
-     - 1,083.4
-     - 1,067.0, 1,139.5
-     - 72.6
-     - 663.8
-     - 640.0, 699.0
-     - 59.1
+     - 1,082.3
+     - 1,065.0, 1,141.8
+     - 76.8
+     - 662.2
+     - 638.6, 698.6
+     - 60.0
    * - ``scan_ph1``
      - shift, capture
      - 14,707
-     - 1,129.7
-     - 1,123.5, 1,161.1
-     - 37.5
-     - 705.3
-     - 695.9, 713.2
-     - 17.2
+     - 1,130.4
+     - 1,124.3, 1,161.0
+     - 36.7
+     - 705.2
+     - 695.7, 713.0
+     - 17.4
    * - ``scan_ph2``
      - shift, capture
      - 14,707
      - 1,093.6
-     - 1,086.5, 1,123.3
-     - 36.8
-     - 652.7
-     - 641.4, 661.5
-     - 20.1
+     - 1,086.5, 1,123.1
+     - 36.5
+     - 652.9
+     - 641.4, 661.6
+     - 20.2
    * - ``scan_ph3``
      - shift, capture
      - 14,708
-     - 1,105.2
-     - 1,099.3, 1,137.6
-     - 38.3
-     - 688.0
-     - 667.3, 694.9
-     - 27.7
+     - 1,098.3
+     - 1,092.9, 1,135.8
+     - 42.9
+     - 682.9
+     - 664.2, 690.4
+     - 26.1
 
 ``clk_core`` reaches 58,824 registers in the slices and 5,691 in the top.
-The two means differ by 4.2 ps at SS and 9.2 ps at FF, with the top later,
+The two means differ by 5.1 ps at SS and 9.8 ps at FF, with the top later,
 so both levels are clocked around one mean arrival. ``scan_clk`` clocks only
 the two flops of the phase generator. In functional mode the phases reach only
 the scan-enable registers, and their figures are not given.
@@ -204,25 +204,25 @@ arrivals.
      - shift and capture, SS
      - shift and capture, FF
    * - 0
-     - 35
-     - 32
-     - 73
-     - 59
+     - 37
+     - 33
+     - 77
+     - 60
    * - 1
      - 14
      - 17
-     - 38
+     - 37
      - 17
    * - 2
      - 16
-     - 19
+     - 18
      - 37
      - 20
    * - 3
-     - 14
-     - 15
-     - 38
-     - 28
+     - 13
+     - 16
+     - 43
+     - 26
 
 In the scan modes each phase group must be clocked 1.0 ns after the one
 before, within 100 ps, measured between the groups' mean arrivals:
@@ -235,14 +235,14 @@ before, within 100 ps, measured between the groups' mean arrivals:
      - SS (ns)
      - FF (ns)
    * - ``scan_ph0`` to ``scan_ph1``
-     - 1.046
-     - 1.041
+     - 1.048
+     - 1.043
    * - ``scan_ph1`` to ``scan_ph2``
-     - 0.964
-     - 0.947
+     - 0.963
+     - 0.948
    * - ``scan_ph2`` to ``scan_ph3``
-     - 1.012
-     - 1.035
+     - 1.005
+     - 1.030
 
 Driving the clocks
 ------------------
@@ -504,7 +504,7 @@ group's own phase. The protocol allows for both:
    ``scan_en``. Then shift, applying ``scan_in[4g+c]`` and reading
    ``scan_out[4g+c]`` against the rising edges of ``scan_ph<g>``. The number
    of shifts is the longest chain in the chain map, 5,219 flops (chain 3) in
-   the layouts of the release run of 1.0.1.
+   the layouts of the release run of ``b96eeb6``.
 #. To capture, hold ``scan_en`` at 0 across exactly one rising edge of
    ``scan_ph3``. If that edge samples the change at time E, groups 0 to 3
    capture once at E + 5, E + 6, E + 7 and E + 8 ns, and shift again from
@@ -579,8 +579,8 @@ There are 16 chains, four in each group. Chain c of group g runs from
 ``scan_out[4g+c]``, and the chains of group 0 take the top's flops behind
 slice 1. No chain crosses a group, so no lockup latch is needed. The map of
 every chain, with its group, phase, length and inversions, is written by
-``make handoff`` (see Chain map). In the layouts of the release run of 1.0.1
-the chains hold these flops:
+``make handoff`` (see Chain map). In the layouts of the release run of
+``b96eeb6`` the chains hold these flops:
 
 .. list-table::
    :header-rows: 1
@@ -698,8 +698,8 @@ counts 3 mW when active and 0.5 mW in shift. IR drop covers the functional
 and shift modes. The capture mode has no IR results, because
 ``make ir-drop`` does not run it.
 
-The figures below come from ``make ir-drop`` in the release run of 1.0.1
-(commit ``f7a1e50``), with the
+The figures below come from ``make ir-drop`` in the release run of commit
+``b96eeb6``, with the
 functional power of each level taken from the workload activity of its
 sign-off run. Power is given in mW at the mode's own level, before the
 factor of 1.25.
@@ -718,14 +718,14 @@ factor of 1.25.
      - 15.23
      - 15.00
      - 30.23
-     - 17.04
-     - 258.91
+     - 17.07
+     - 258.94
    * - shift
      - 11.59
      - 2.50
      - 14.09
-     - 10.09
-     - 122.83
+     - 10.12
+     - 122.86
    * - capture
      - not run
      - not run
