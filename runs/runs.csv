@@ -93,6 +93,6 @@ scan_en_before_flat_shift_fast,2026-12-28,133e7d4 (scan_en untimed),xwb_top,flat
 scan_en_before_flat_capture_slow,2026-12-28,133e7d4 (scan_en untimed),xwb_top,flat,0.148,,0.025,,,,
 scan_en_mend_flat_func_fast,2026-12-28,f2cf983,xwb_top,flat,0.223,,-0.006,,,,
 scan_en_mend_signoff_top,2026-12-28,f2cf983,xwb_top,signoff slack,0.0183,,0.0033,,,,
-release_102_flat_func_slow,2026-12-28,b96eeb6,xwb_top,flat,0.019,,0.029,,,,
-release_102_flat_func_fast,2026-12-28,b96eeb6,xwb_top,flat,0.223,,0.003,,,,
-release_102_signoff_top_slack,2026-12-28,b96eeb6,xwb_top,signoff slack,0.0183,,0.0047,,,,
+release_run_b96eeb6_flat_func_slow,2026-12-28,b96eeb6,xwb_top,flat,0.019,,0.029,,,,
+release_run_b96eeb6_flat_func_fast,2026-12-28,b96eeb6,xwb_top,flat,0.223,,0.003,,,,
+release_run_b96eeb6_signoff_top_slack,2026-12-28,b96eeb6,xwb_top,signoff slack,0.0183,,0.0047,,,,
