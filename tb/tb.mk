@@ -173,7 +173,7 @@ TB_FOUR_STATE_TEST ?= both_resets
 
 # run_four_state (FILE_LIST, TOP, PLUSARGS, LOG) comes from the tool include
 bench-four-state:
-	@test -n "$(value run_four_state)" || { echo "run_four_state is not defined by the tool include"; exit 1; }
+	@test -n '$(value run_four_state)' || { echo "run_four_state is not defined by the tool include"; exit 1; }
 	mkdir -p $(TB_BUILD)/four_state
 	printf '%s\n' $(TB_FILES) > $(TB_BUILD)/four_state/files.f
 	$(call run_four_state,$(TB_BUILD)/four_state/files.f,xwb_tb,+test=$(TB_FOUR_STATE_TEST) +period_ns=$(TB_PERIOD_NS),$(TB_BUILD)/four_state/$(TB_FOUR_STATE_TEST).log); \
