@@ -48,10 +48,16 @@ which held those of release 1.0.1, and failed one::
 The two exceptions fewer are the two case analyses on ``scan_en`` that the
 change took out. The other 18 figures lay within their 2% bands (setup
 +18.3 against +14.0 ps and hold +4.7 against +5.7 ps, both within 16.7 ps;
-power 272.46 against 272.43 mW). A sign-off of the top's
-``exceptions`` check with ``--record`` was started on the same layouts after
-the run and stopped after 46 minutes unfinished, so the record was not renewed
-and no whole sign-off ran against a renewed record.
+power 272.46 against 272.43 mW).
+
+The record was then renewed on the same layouts by a sign-off of the top's
+``exceptions`` check alone with ``--record`` (3,755 s on one thread, since its
+nine timing sessions ran one after another). It wrote three figures, of which
+only the exception count changed::
+
+    PASS  exceptions   3 of 3 items passed, 3755 s
+    N/A   record       3 figures were written to runs/signoff.csv, not compared
+    figures: exceptions=15 excepted_endpoints=876 max_delays_ns=0.8333
 
 Against release 1.0.1
 ---------------------

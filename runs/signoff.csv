@@ -23,7 +23,7 @@ xwb_top,cell_area_um2,4033.59
 xwb_top,core_area_um2,278095
 xwb_top,die_area_um2,284656
 xwb_top,excepted_endpoints,876
-xwb_top,exceptions,17
+xwb_top,exceptions,15
 xwb_top,hold_slack_ns,0.005689
 xwb_top,max_delays_ns,0.8333
 xwb_top,period_ns,0.8333
