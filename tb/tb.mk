@@ -172,10 +172,11 @@ bench: $(TB_BUILD)/obj_dir/Vxwb_tb
 TB_FOUR_STATE_TEST ?= both_resets
 
 # run_four_state (FILE_LIST, TOP, PLUSARGS, LOG) comes from the tool include
+# the simulator may print warnings after the bench's verdict, so the verdict line is read
 bench-four-state:
 	@test -n '$(value run_four_state)' || { echo "run_four_state is not defined by the tool include"; exit 1; }
 	mkdir -p $(TB_BUILD)/four_state
 	printf '%s\n' $(TB_FILES) > $(TB_BUILD)/four_state/files.f
 	$(call run_four_state,$(TB_BUILD)/four_state/files.f,xwb_tb,+test=$(TB_FOUR_STATE_TEST) +period_ns=$(TB_PERIOD_NS),$(TB_BUILD)/four_state/$(TB_FOUR_STATE_TEST).log); \
 	  status=$$?; tail -3 $(TB_BUILD)/four_state/$(TB_FOUR_STATE_TEST).log; \
-	  grep -v '^- ' $(TB_BUILD)/four_state/$(TB_FOUR_STATE_TEST).log | tail -1 | grep -q '^BENCH PASS$$' && exit $$status || exit 1
+	  grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/four_state/$(TB_FOUR_STATE_TEST).log | tail -1 | grep -q '^BENCH PASS$$' && exit $$status || exit 1
