@@ -59,6 +59,25 @@ only the exception count changed::
     N/A   record       3 figures were written to runs/signoff.csv, not compared
     figures: exceptions=15 excepted_endpoints=876 max_delays_ns=0.8333
 
+The top's whole sign-off with ``--release`` then ran again on the same
+layouts, from a clone of ``abab5dc`` (the renewed record, and changes outside
+sign-off), at 14 threads with nothing beside it. It was stopped unfinished
+after 56 minutes at the session's landing time. The checks that had ended had
+all passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 491 s
+    PASS  crossings    11 of 11 items passed, 620 s
+    PASS  lvs          7 of 7 items passed, 1172 s
+    PASS  grid         7 of 7 items passed, 1442 s
+    PASS  drc          3 of 3 items passed, 2995 s
+
+``size``, ``structure``, ``design``, ``equiv``, ``rtl``, ``coverage``,
+``bench``, ``gatesim`` and ``placement`` had passed as well. The timing
+sessions had started after ``drc`` and ran one at a time, as in the record's
+run, so ``slack``, ``exceptions``, ``power``, ``ir``, ``record`` and the
+checks after them did not run.
+
 Against release 1.0.1
 ---------------------
 
