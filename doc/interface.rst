@@ -437,9 +437,10 @@ number on every word. Frames on a channel leave in the order their LBAs were
 accepted, with the exceptions given under Rewrite of a live LBA. Frames of
 different channels are independent.
 
-With its slice idle and ``ch<k>_ready`` 1, word 0 of a frame is offered 41
-cycles after the LBA's last beat is handshaken at the port (40 for slices 3
-and 4), at either grade.
+With its slice idle and ``ch<k>_ready`` 1, word 0 of a frame is offered 40
+cycles after the LBA's last beat is handshaken at the port (39 for slices 3
+and 4), at either grade, and up to 2 cycles later when the next header for the
+same slice is handshaken within 3 cycles of that beat.
 
 Marks
 -----
