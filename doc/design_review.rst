@@ -102,9 +102,14 @@ since the models did not change.
        internal reset still holds the registers, and the write completes OKAY
        and is lost.
      - high
-     - A selected transfer is held with ``hreadyout`` low until the internal
-       reset has cleared.
-     - ``ahb_reset``, ``core_reset`` (every port in the first cycle after)
+     - A transfer selected after ``hresetn`` rises is held with
+       ``hreadyout`` low until the internal reset has cleared. The hold state
+       is cleared while ``hresetn`` is low, so ``hreadyout`` is 1 in reset
+       also where the bus returns it as ``hready``.
+     - ``ahb_reset``, ``core_reset`` (every port in the first cycle after),
+       ``make check-reset-x`` with ``hready`` taken from ``hreadyout``,
+       ``make check-reset-x-bad`` (the block without the hold state's clear
+       fails at both grades), ``make bench-units`` (``ahb_regs``)
    * - R8
      - A core reset in mid-frame drops ``ch_valid`` and leaves the channel
        with part of a frame and no abort mark.

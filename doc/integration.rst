@@ -295,8 +295,10 @@ At power-up the sequence is:
 
 #. Start ``clk_core`` and ``hclk`` and assert both resets together, each for
    at least its minimum length.
-#. Release the resets in either order. AHB-Lite transfers during the internal
-   reset are held with ``hreadyout`` low, so software need not wait for them.
+#. Release the resets in either order. The AHB-Lite master keeps ``htrans``
+   IDLE while ``hresetn`` is low. Transfers made after ``hresetn`` rises,
+   while the internal reset clears, are held with ``hreadyout`` low, so
+   software need not wait for it.
 #. Read ``STATUS`` until ``CORE_RESET`` is 0, then clear ``IRQ_STATUS`` and
    set ``IRQ_ENABLE``.
 #. Program every key slot in use, polling ``CMD_BUSY`` after each command.

@@ -1,6 +1,7 @@
 module xwb_ahb_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_early_n,
   input  logic         scan_en,
 
   input  logic         hsel,
@@ -35,6 +36,7 @@ module xwb_ahb_regs (
 
   logic address_valid;
   logic waiting;
+  logic held_new;
   logic evaluate;
   logic [11:0] held_address;
   logic held_write;
@@ -85,12 +87,17 @@ module xwb_ahb_regs (
     end
   end
 
-  // a waiting transfer keeps hready low, so hready high also clears the state after power-up
+  // Only a transfer whose address phase comes after hresetn has risen is held. rst_early_n is
+  // hresetn through its synchronizer, one cycle ahead of rst_n, and shows the level that hresetn
+  // had at the address phase one cycle after held_new marks it: a transfer taken while hresetn
+  // was low is then dropped. So the hold state is cleared while hresetn is low whatever the bus
+  // returns as hready, also where the bus returns this slave's hreadyout.
   always_ff @(posedge clk) begin
+    held_new <= address_valid & ~rst_n;
     if (hready) begin
       waiting <= address_valid & ~rst_n;
     end else begin
-      waiting <= waiting & ~rst_n;
+      waiting <= waiting & ~rst_n & (held_new | rst_early_n);
     end
   end
 

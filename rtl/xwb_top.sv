@@ -477,6 +477,7 @@ module xwb_top (
   xwb_ahb_regs u_ahb_regs (
     .clk(clk_host),
     .rst_n(rst_host_n),
+    .rst_early_n(host_reset_sync_n),
     .scan_en(group_scan_en[0]),
     .hsel(hsel),
     .haddr(haddr),

@@ -158,8 +158,11 @@ check-reset-x-slice:
 	@$(call reset_x_run,check-reset-x-slice,$(RESET_X)/slice,$(RESET_X_SLICE_FILES),xwb_slice_reset_x_tb,+period_ns=$(CORE_PERIOD_NS))
 
 # Each bad run must fail: resets of one cycle, the interrupt registers of the AHB block without
-# their reset (a copy of its RTL with those two lines deleted), and a missing model file.
+# their reset (a copy of its RTL with those two lines deleted), the AHB block's hold state
+# cleared only by hready or the end of the reset (a copy without the clear while hresetn is low),
+# and a missing model file.
 RESET_X_BAD_AHB = $(RESET_X)/bad_interrupt/xwb_ahb_regs.sv
+RESET_X_BAD_HOLD = $(RESET_X)/bad_hold/xwb_ahb_regs.sv
 check-reset-x-bad:
 	@rm -rf $(RESET_X)/bad_*
 	@( $(call reset_x_run,short resets,$(RESET_X)/bad_short,$(RESET_X_TOP_FILES),xwb_reset_x_tb,+core_reset_cycles=1 +host_reset_cycles=1) ) \
@@ -170,9 +173,15 @@ check-reset-x-bad:
 	@( $(call reset_x_run,interrupts without reset,$(RESET_X)/bad_interrupt,$(filter-out rtl/xwb_ahb_regs.sv,$(RESET_X_TOP_FILES)) $(RESET_X_BAD_AHB),xwb_reset_x_tb,) ) \
 	  && { echo "check-reset-x-bad: FAIL, interrupts without reset passed"; exit 1; } || true
 	@grep -q 'irq unknown' $(RESET_X)/bad_interrupt/run.log || { echo "check-reset-x-bad: FAIL, irq was not found unknown"; exit 1; }
+	@mkdir -p $(RESET_X)/bad_hold
+	@sed -e 's/waiting & ~rst_n & (held_new | rst_early_n);/waiting \& ~rst_n;/' rtl/xwb_ahb_regs.sv > $(RESET_X_BAD_HOLD)
+	@! cmp -s rtl/xwb_ahb_regs.sv $(RESET_X_BAD_HOLD) || { echo "check-reset-x-bad: FAIL, the hold state's clear was not found to take out"; exit 1; }
+	@( $(call reset_x_run,hold state without reset,$(RESET_X)/bad_hold,$(filter-out rtl/xwb_ahb_regs.sv,$(RESET_X_TOP_FILES)) $(RESET_X_BAD_HOLD),xwb_reset_x_tb,+period_ns=$(CORE_PERIOD_NS)) ) \
+	  && { echo "check-reset-x-bad: FAIL, the hold state without reset passed"; exit 1; } || true
+	@grep -q 'idle bus shows hreadyout' $(RESET_X)/bad_hold/run.log || { echo "check-reset-x-bad: FAIL, hreadyout was not found wrong on the idle bus"; exit 1; }
 	@( $(call reset_x_run,missing model,$(RESET_X)/bad_missing,$(RESET_X_TOP_FILES) tb/models/missing.sv,xwb_reset_x_tb,) ) \
 	  && { echo "check-reset-x-bad: FAIL, a missing file passed"; exit 1; } || true
-	@echo "check-reset-x-bad: pass, the check failed short resets, interrupt registers without reset and a missing file"
+	@echo "check-reset-x-bad: pass, the check failed short resets, interrupt registers without reset, the AHB hold state without reset and a missing file"
 
 # channel ports of the top
 

@@ -53,7 +53,7 @@ module xwb_reset_x_tb;
     .hresetn(hresetn),
     .hsel(1'b0),
     .hwrite(1'b0),
-    .hready(1'b1),
+    .hready(hreadyout),
     .haddr(12'd0),
     .htrans(2'd0),
     .hsize(3'd0),
@@ -81,6 +81,8 @@ module xwb_reset_x_tb;
   watched_t watched [36];
   realtime core_released = -1.0;
   realtime host_released = -1.0;
+  realtime bus_fault_at = -1.0;
+  string bus_fault;
 
   function automatic logic [35:0] controls();
     return {s_axis_tready, valid, first, last, abort, hreadyout, hresp, irq};
@@ -112,6 +114,21 @@ module xwb_reset_x_tb;
     #(HOST_PERIOD / 4);
     hresetn = 1'b1;
     host_released = $realtime;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+      bus_fault_at = $realtime;
+      bus_fault = $sformatf("hreadyout %b and hresp %b", hreadyout, hresp);
+    end
+  end
+
+  // The slave is alone on its bus, which returns its hreadyout as hready, and the master drives
+  // IDLE. AHB-Lite wants hreadyout high in reset, so from the end of hresetn's minimum length on
+  // the bus must show hreadyout 1 and hresp 0 at every edge of hclk.
+  always @(posedge hclk) begin
+    #0.01;
+    if (host_released >= 0 && bus_fault_at < 0 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      bus_fault_at = $realtime;
+      bus_fault = $sformatf("hreadyout %b and hresp %b", hreadyout, hresp);
+    end
   end
 
   // Outputs are read just after every edge of either clock, until SETTLE_CYCLES after both
@@ -156,9 +173,14 @@ module xwb_reset_x_tb;
     end
     $display("resets released at %0.3f ns (core) and %0.3f ns (host), outputs watched from %0.3f to %0.3f ns",
              core_released, host_released, settle_end, watch_end);
-    if (unknown_outputs == 0) begin
+    if (bus_fault_at >= 0) begin
+      $error("idle bus shows %s at %0.3f ns, after hresetn's minimum length", bus_fault, bus_fault_at);
+    end
+    if (unknown_outputs == 0 && bus_fault_at < 0) begin
       $display("every control output known from %0.3f ns on", latest);
       $display("RESET X PASS");
+    end else if (unknown_outputs == 0) begin
+      $display("RESET X FAIL: hreadyout or hresp wrong on an idle bus after reset");
     end else begin
       $display("RESET X FAIL: %0d outputs unknown after reset", unknown_outputs);
     end
