@@ -20,21 +20,41 @@ bench-phase:
 	  grep '^ERROR' $(TB_PHASE_BUILD)/run.log | head -5; grep -v '^- ' $(TB_PHASE_BUILD)/run.log | tail -1 | grep -q '^BENCH PASS$$' \
 	  && echo "bench-phase: BENCH PASS" || { echo "bench-phase: BENCH FAIL"; exit 1; }
 
-# the counters and the scan enables at their own ports; then the mutants that the design-level
-# benches leave alive in them, each of which the unit bench must fail
+# the counters, the scan enables and the register block at their own ports; then the mutants that
+# the design-level benches leave alive in them, each of which the unit bench must fail. The register
+# block also runs its power-up alone from many random start states, one process for each seed,
+# because Verilator draws the start state once per run
 TB_UNITS_BUILD := $(TB_BUILD)/units
 bench-units:
 	@mkdir -p $(TB_UNITS_BUILD)
 	@status=0; \
-	for unit in counter_cdc scan_enable; do \
+	for unit in counter_cdc scan_enable ahb_regs; do \
+	  flags=""; \
+	  seeds=""; \
 	  case $$unit in \
 	    counter_cdc) files="rtl/xwb_sync.sv rtl/xwb_clock_gate.sv rtl/xwb_counter_cdc.sv $(TB_CELLS)";; \
 	    scan_enable) files="rtl/xwb_scan_phase.sv rtl/xwb_scan_enable.sv";; \
+	    ahb_regs) files="rtl/xwb_sync.sv rtl/xwb_clock_gate.sv rtl/xwb_ahb_regs.sv $(TB_CELLS)"; \
+	      flags="--x-initial unique"; seeds=$$(seq 1 1000);; \
 	  esac; \
-	  verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module xwb_$${unit}_tb \
+	  verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $$flags --top-module xwb_$${unit}_tb \
 	    --Mdir $(TB_UNITS_BUILD)/$$unit $$files tb/units/xwb_$${unit}_tb.sv > $(TB_UNITS_BUILD)/$$unit.build.log 2>&1 \
 	    || { tail -20 $(TB_UNITS_BUILD)/$$unit.build.log; echo "bench-units: $$unit: not built"; status=1; continue; }; \
 	  timeout 120 $(TB_UNITS_BUILD)/$$unit/Vxwb_$${unit}_tb > $(TB_UNITS_BUILD)/$$unit.log 2>&1; \
+	  failed=""; \
+	  for seed in $$seeds; do \
+	    seed_log=$(TB_UNITS_BUILD)/$$unit/seed.log; \
+	    timeout 10 $(TB_UNITS_BUILD)/$$unit/Vxwb_$${unit}_tb +power_up +verilator+rand+reset+2 +verilator+seed+$$seed \
+	      > $$seed_log 2>&1; \
+	    grep -v '^- ' $$seed_log | tail -1 | grep -q '^BENCH PASS$$' && continue; \
+	    failed="$$failed $$seed"; \
+	    echo "ERROR seed $$seed: $$(grep -v '^- ' $$seed_log | grep -v -m1 '^BENCH' | sed 's/^ERROR //')" >> $(TB_UNITS_BUILD)/$$unit.log; \
+	  done; \
+	  if [ -n "$$failed" ]; then \
+	    printf 'random start fails with seeds%s\nBENCH FAIL\n' "$$failed" >> $(TB_UNITS_BUILD)/$$unit.log; \
+	  elif [ -n "$$seeds" ]; then \
+	    echo "- random start passes with $$(wc -w <<< "$$seeds") seeds" >> $(TB_UNITS_BUILD)/$$unit.log; \
+	  fi; \
 	  grep '^ERROR' $(TB_UNITS_BUILD)/$$unit.log | head -5; \
 	  result=$$(grep -v '^- ' $(TB_UNITS_BUILD)/$$unit.log | tail -1); \
 	  echo "bench-units: $$unit: $$result"; \
