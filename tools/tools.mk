@@ -74,9 +74,13 @@ equiv-slice-placed:
 	sed -e "s|@LIBERTY@|$(quoted_liberty)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv/xwb_slice_placed.yaml > $(EQUIV_PLACED_RUN)/job.yaml
 	cd $(EQUIV_PLACED_RUN) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status
 
-# release 1.0.1: grade 1200 has to build exactly its RTL, so both levels are synthesized from its
-# own tree by its own script and compared with the current netlists, netlist against netlist
+# release 1.0.1: grade 1200 has to build its RTL, so both levels are synthesized from its own tree
+# by its own script and compared with the current netlists, netlist against netlist. The tree takes
+# the register block's reset mend from its commit; both files are the same in 1.0.1 and just
+# before the mend, so the top's reference differs from 1.0.1 by the mend alone.
 RELEASE_COMMIT := f7a1e50
+MEND_COMMIT := b691a1b
+MEND_FILES := rtl/xwb_ahb_regs.sv rtl/xwb_top.sv
 RELEASE_RUN = $(BUILD)/equiv_release
 RELEASE_BAD_RUN = $(BUILD)/equiv_release_bad
 RELEASE_TREE = $(RELEASE_RUN)/release_tree
@@ -90,11 +94,14 @@ release_job = sed -e "s|@LIBERTY@|$(quoted_liberty)|" -e "s|@THREADS@|$(THREADS)
 release-commit:
 	@test "$(GRADE)" = 1200 || { echo "equiv-release: grade $(GRADE) is not bound to the RTL of release 1.0.1, only grade 1200 is" >&2; exit 1; }
 	@git cat-file -e '$(RELEASE_COMMIT)^{commit}' 2>/dev/null || { echo "equiv-release: commit $(RELEASE_COMMIT) (release 1.0.1, tag v1.0.1) is not in this repository; fetch it first" >&2; exit 1; }
+	@git cat-file -e '$(MEND_COMMIT)^{commit}' 2>/dev/null || { echo "equiv-release: commit $(MEND_COMMIT) (the register block's reset mend) is not in this repository" >&2; exit 1; }
 
 $(RELEASE_TREE)/extracted: | release-commit
 	rm -rf $(RELEASE_TREE)
 	mkdir -p $(RELEASE_TREE)
 	git archive $(RELEASE_COMMIT) rtl tools constraints | tar -x -C $(RELEASE_TREE)
+	for file in $(MEND_FILES); do git diff --quiet $(RELEASE_COMMIT) $(MEND_COMMIT)~1 -- $$file || exit 1; \
+	  git show $(MEND_COMMIT):$$file > $(RELEASE_TREE)/$$file || exit 1; done
 	touch $@
 
 # run inside the tree, where the script finds the release's constraints
