@@ -332,14 +332,14 @@ since the models did not change.
      - high
      - Made. Each RTL change for 1400 stands behind a constant of the grade
        package (``rtl/grade/xwb_grade_GRADE.sv``), whose 1200 value builds
-       the RTL of 1.0.1. The ingress port stage is the only one so far.
+       the RTL of 1.0.1 with the register block's reset fix of row R7. The
+       ingress port stage is the only one so far.
      - ``make equiv-release`` proves the synthesized netlists of both levels
        at 1200 equal to those that ``f7a1e50`` synthesizes from its own tree
-       (both EQUIVALENT); ``make equiv-release-bad`` shows it failing on one
-       XOR2 made XNOR2. ``make signoff`` at 1200 runs it. ``make route
-       views gds`` at 1200 on commit ``f31a7d8`` gave final DEFs of both
-       levels equal to those of the release run of 1.0.1. 1200's sign-off
-       against its record has not run since the grades were added.
+       with the register block and top file of ``b691a1b`` (both
+       EQUIVALENT; the top alone without those files is NOT-EQUIVALENT);
+       ``make equiv-release-bad`` shows it failing on one XOR2 made XNOR2.
+       ``make signoff`` at 1200 runs it.
    * - G4
      - A stage added on the bank-read path was charged only against the
        29-cycle cap. The slice's drain count before a slot restarts
