@@ -783,7 +783,7 @@ No port takes a transfer while the logic behind it is in reset.
   it is the reset word, and frames follow it normally.
 - The ``hclk`` reset takes effect 3 ``hclk`` cycles after ``hresetn``
   falls. A transfer whose address phase comes before that completes by the
-  usual rules. From the fourth rising edge of ``hclk`` after the fall, and
+  usual rules. From the fifth rising edge of ``hclk`` after the fall, and
   from any earlier state, ``hreadyout`` is 1 and ``hresp`` is 0 while the
   master keeps ``htrans`` IDLE, as AHB-Lite requires during reset.
 - A transfer whose address phase comes later while ``hresetn`` is low is not

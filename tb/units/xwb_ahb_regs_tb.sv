@@ -185,12 +185,17 @@ module xwb_ahb_regs_tb;
   int quiet;
 
   initial begin
-    // power-up from any start state: idle bus ready and okay from the rise, no command, status okay
-    // pulses are counted from the middle of the reset on, because a random start state can hold a
-    // pending write whose command_write comes in the first cycles
-    repeat (RESET_CYCLES / 2) cycle();
-    pulses = 0;
-    repeat (RESET_CYCLES / 2) cycle();
+    // power-up from any start state: idle bus ready and okay from the fifth edge of the reset, no
+    // command, status okay. pulses are counted from the middle of the reset on, because a random
+    // start state can hold a pending write whose command_write comes in the first cycles
+    for (int count = 0; count < RESET_CYCLES; count++) begin
+      if (count == RESET_CYCLES / 2)
+        pulses = 0;
+      cycle();
+      if (edges > 5 && (ready_seen !== 1'b1 || resp_seen !== 1'b0))
+        fail($sformatf("power-up: idle bus after reset edge %0d sees hreadyout %b, hresp %b", edges - 1,
+                       ready_seen, resp_seen));
+    end
     hresetn = 1'b1;
     rise = edges;
     quiet = $urandom_range(0, 4);
