@@ -58,3 +58,63 @@ previous RTL, so the unit runs 1,000 seeds.
 ``make equiv-release`` compares the top with release 1.0.1 whose register
 block and top file are taken from ``b691a1b``: both levels EQUIVALENT.
 Without those two files the top is NOT-EQUIVALENT, as it must be.
+
+Layout and sign-off
+-------------------
+
+The fix changes the top's netlist (15,240 cells in synthesis against 15,093),
+so the top was laid out again from synthesis. The slice's netlist and layout
+are unchanged. A build of ``fc6508d`` at 8 threads and the ``make signoff``
+run of a clean clone at 12 threads gave the same final DEF at both levels.
+
+=====================  ==================  ==================
+top figure             ``b96eeb6``         ``fc6508d``
+=====================  ==================  ==================
+setup slack, func SS   +18.3 ps            +45.6 ps
+hold slack, func FF    +4.7 ps             +11.9 ps
+setup slack, shift SS  +147.0 ps           +165.3 ps
+hold slack, shift FF   +5.9 ps             +13.4 ps
+placed cells           27,183              25,571
+hold buffers           4,347 (8.3%)        3,209 (6.9%)
+cell area              4,045.2 um2         3,921.6 um2
+wire length            560,706 um          559,169 um
+flat func setup SS     +19 ps              +30 ps
+flat func hold FF      +3 ps               +7 ps
+=====================  ==================  ==================
+
+The ``make signoff`` run of ``fc6508d`` passed synthesis (23 s), routing
+(346 s), the slice's whole sign-off (SIGNOFF PASS, 29 checks, 1,382 s), the
+floorplan, four-state reset, cells, ``equiv-release``, flat timing
+(1,442 s), clock skew and scan (1,043 s) steps. It was stopped early in the
+top's sign-off, since setup slack, hold slack and cell area had left the
+record's 2% bands. Sign-offs of the top's ``slack`` check (1,476 s) and
+``placement`` check (153 s) alone with ``--record`` renewed those three
+figures (commit ``f182266``).
+
+The top's whole sign-off with the release bars then ran from a clone of
+``f182266`` at 14 threads. The clone rebuilt the layouts before it (the same
+final DEFs), which wrote a new slice GDS. The run passed 28 checks and failed
+two::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+    FAIL  record       18 of 19 items passed, 0 s
+
+``levels`` found that no sign-off of the slice had judged the rebuilt slice
+GDS, and with the slice unjudged the top's power left the slices out
+(15.85 mW against the recorded 272.43 mW). The slice's sign-off was run
+again on the rebuilt layout, and the top's after it.
+
+On the rebuilt layout the slice's whole sign-off gave SIGNOFF PASS (29
+checks, 886 s at 14 threads), and the top's whole sign-off after it::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xwb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 5,089 s. The top's power was 271.16 mW against the recorded 272.43
+mW, and its IR drop 1.46% against 2%. ``make ir-drop`` then passed on the
+same layouts with the workload activity of the first run (functional VDD
+2.13% summed, top 1.84%), and ``make handoff`` passed from the same clone
+(73 files, manifest naming ``f182266``). These steps passed at two commits,
+``fc6508d`` and ``f182266``, which differ in the record and the documents,
+not in one ``make signoff``.

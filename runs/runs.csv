@@ -96,3 +96,6 @@ scan_en_mend_signoff_top,2026-12-28,f2cf983,xwb_top,signoff slack,0.0183,,0.0033
 release_run_b96eeb6_flat_func_slow,2026-12-28,b96eeb6,xwb_top,flat,0.019,,0.029,,,,
 release_run_b96eeb6_flat_func_fast,2026-12-28,b96eeb6,xwb_top,flat,0.223,,0.003,,,,
 release_run_b96eeb6_signoff_top_slack,2026-12-28,b96eeb6,xwb_top,signoff slack,0.0183,,0.0047,,,,
+ahb_reset_hold_flat_func_slow,2026-12-28,fc6508d,xwb_top,flat,0.030,,0.029,,,,
+ahb_reset_hold_flat_func_fast,2026-12-28,fc6508d,xwb_top,flat,0.221,,0.007,,,,
+ahb_reset_hold_signoff_top_slack,2026-12-28,fc6508d,xwb_top,signoff slack,0.0456,,0.0119,,,3921.6,
