@@ -787,16 +787,16 @@ No port takes a transfer while the logic behind it is in reset.
   from any earlier state, ``hreadyout`` is 1 and ``hresp`` is 0 while the
   master keeps ``htrans`` IDLE, as AHB-Lite requires during reset.
 - A transfer whose address phase comes later while ``hresetn`` is low is not
-  taken. Its data phase ends with OKAY 3 ``hclk`` cycles after the address
+  taken. Its data phase ends with OKAY 4 ``hclk`` cycles after the address
   phase, a write has no effect and a read gives 0.
 - A transfer whose address phase comes after ``hresetn`` rises, while the
   ``hclk`` reset pipeline is not clear, is held with ``hreadyout`` = 0 until
   the pipeline is clear, for at most 5 ``hclk`` cycles after the rise, and
   then completes by the usual rules. A transfer whose address phase is in the
-  first cycle after the rise completes 4 ``hclk`` cycles after it. A write
-  held in this way takes effect. Since ``hresetn`` is synchronized inside, a
-  rise that comes within the synchronizer's setup time before an edge of
-  ``hclk`` can count from the next edge.
+  first cycle after the rise completes 4 ``hclk`` cycles after its address
+  phase. A write held in this way takes effect. Since ``hresetn`` is
+  synchronized inside, a rise that comes within the synchronizer's setup time
+  before an edge of ``hclk`` can count from the next edge.
 - A transfer in its data phase when ``hresetn`` falls may complete or not. A
   ``KEY_CMD`` write cut in this way issues its command once or not at all.
 - While ``STATUS.CORE_RESET`` is 1, key writes get ERROR and reads of the

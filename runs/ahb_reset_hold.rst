@@ -26,7 +26,7 @@ synchronizer's output, one cycle ahead of the internal reset) shows the level
 that ``hresetn`` had at that address phase. A hold taken while ``hresetn`` was
 low is dropped, so the hold state is cleared while ``hresetn`` is low whatever
 ``hready`` does. The interface gives the rule for a transfer presented while
-``hresetn`` is low (not taken, OKAY after 3 cycles, no effect).
+``hresetn`` is low (not taken, OKAY, no effect).
 
 Tests
 -----
@@ -118,3 +118,23 @@ same layouts with the workload activity of the first run (functional VDD
 (73 files, manifest naming ``f182266``). These steps passed at two commits,
 ``fc6508d`` and ``f182266``, which differ in the record and the documents,
 not in one ``make signoff``.
+
+Count of the transfer not taken
+-------------------------------
+
+The interface first gave the data phase of a transfer not taken while
+``hresetn`` is low as ending 3 ``hclk`` cycles after its address phase. The
+block drops the hold at the second edge after the address phase and
+``hreadyout`` follows a cycle later, so the data phase has three wait states
+and ends at the fourth edge. A run of the unit bench with two added prints
+around its ``KEY_CMD`` write four edges into the reset (not committed)
+showed::
+
+    PROBE address edge 36
+    PROBE done edge 40 waits 3
+    BENCH PASS
+
+The interface now gives 4 cycles, and states that a transfer in the first
+cycle after the rise completes 4 cycles after its address phase, not after
+the rise. Only the documents changed. The unit bench checks that the
+transfer ends with OKAY before ``hresetn`` rises, not its cycle count.
