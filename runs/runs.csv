@@ -99,3 +99,9 @@ release_run_b96eeb6_signoff_top_slack,2026-12-28,b96eeb6,xwb_top,signoff slack,0
 ahb_reset_hold_flat_func_slow,2026-12-28,fc6508d,xwb_top,flat,0.030,,0.029,,,,
 ahb_reset_hold_flat_func_fast,2026-12-28,fc6508d,xwb_top,flat,0.221,,0.007,,,,
 ahb_reset_hold_signoff_top_slack,2026-12-28,fc6508d,xwb_top,signoff slack,0.0456,,0.0119,,,3921.6,
+release_05b8e66_slice,2026-12-29,05b8e66,xwb_slice,signoff,0.030203,,0.007304,,0,5139.7,52.9
+release_05b8e66_top,2026-12-29,05b8e66,xwb_top,signoff,0.045627,,0.011892,,0,3921.6,
+release_05b8e66_flat_func_slow,2026-12-29,05b8e66,xwb_top,flat,0.030,,0.029,,,,
+release_05b8e66_flat_func_fast,2026-12-29,05b8e66,xwb_top,flat,0.221,,0.007,,,,
+release_05b8e66_flat_shift_slow,2026-12-29,05b8e66,xwb_top,flat,0.172,,0.029,,,,
+release_05b8e66_flat_shift_fast,2026-12-29,05b8e66,xwb_top,flat,0.293,,0.007,,,,
