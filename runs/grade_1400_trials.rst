@@ -239,6 +239,40 @@ port stage's ends for their setup, and their hold paths share every cell with
 their setup paths, so the branch buffers found no place there. No other
 check, and no flat timing, ran on this rebuild.
 
+Rebuilt at ``7363b79``
+-----------------------
+
+With the register block's reset fix (``runs/ahb_reset_hold.rst``), both
+levels were rebuilt from synthesis on 2026-12-29
+(``make route views gds GRADE=1400 THREADS=12``, 611 s) and the top's
+sign-off of ``slack`` ran on it (1,695 s). Slack in ps, setup at SS / hold
+at FF:
+
+=========================  ==================  ===================
+top sign-off               ``b96eeb6``         ``7363b79``
+=========================  ==================  ===================
+func                       -1.14 / +3.6        +8.3 / -7.6
+shift, capture             +158.1 / +4.9       +123.1 / +7.8
+=========================  ==================  ===================
+
+Setup now passes, on ``ch2_ready`` into slice 2. Hold at FF misses on 151
+ends, 0.49 ns in all, each an ingress port into the port stage. The worst is
+``s_axis_tuser[38]``::
+
+    0.3541 ^ u_bus_pipeline.g_branch[5].u_branch.in_data[12]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    0.4272   data arrival time
+    0.4170 ^ u_ingress_queue.g_port_stage.stage_user[38]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    -0.0076   slack (VIOLATED)
+
+The port's budget counts from a branch register clocked at 354 ps at FF,
+and the port stage's register on ``clk_middle`` is clocked at 417 ps, 63 ps
+after it. The path carries the port buffer and four hold buffers (61 ps).
+The fix stage's own timer ended at a worst setup of +2.3 ps and a worst
+hold of -9.3 ps after 12 rounds, so the window left no room for another
+buffer. This is the port window that the trials above describe, moved from
+the setup side to the hold side by the new tree. No other check ran on this
+rebuild.
+
 Not run
 -------
 

@@ -105,3 +105,4 @@ release_05b8e66_flat_func_slow,2026-12-29,05b8e66,xwb_top,flat,0.030,,0.029,,,,
 release_05b8e66_flat_func_fast,2026-12-29,05b8e66,xwb_top,flat,0.221,,0.007,,,,
 release_05b8e66_flat_shift_slow,2026-12-29,05b8e66,xwb_top,flat,0.172,,0.029,,,,
 release_05b8e66_flat_shift_fast,2026-12-29,05b8e66,xwb_top,flat,0.293,,0.007,,,,
+grade1400_7363b79_signoff_top,2026-12-29,7363b79,xwb_top,signoff slack,0.0083,,-0.0076,,,,
