@@ -136,5 +136,17 @@ showed::
 
 The interface now gives 4 cycles, and states that a transfer in the first
 cycle after the rise completes 4 cycles after its address phase, not after
-the rise. Only the documents changed. The unit bench checks that the
-transfer ends with OKAY before ``hresetn`` rises, not its cycle count.
+the rise (commit ``05b8e66``, documents only).
+
+The unit bench had checked only that this transfer ends with OKAY before
+``hresetn`` rises. It now checks that it ends 4 cycles after its address
+phase. ``make bench-unit-mutants`` runs it on a copy of the block that keeps
+the hold a cycle longer (``late_hold_drop``):
+
+=====================  ==========================  ==========================
+RTL                    bench before                bench now
+=====================  ==========================  ==========================
+register block         BENCH PASS                  BENCH PASS
+hold a cycle longer    BENCH PASS                  BENCH FAIL, completes at
+                                                   edge 41, expected 40
+=====================  ==========================  ==========================

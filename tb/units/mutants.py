@@ -2,9 +2,10 @@
 """usage: mutants.py BUILD_DIR [NAME..]
 
 Runs the unit benches on mutated copies of their RTL. Each mutant repeats, as a change of the RTL
-text, one that the design-level benches leave alive, and the unit bench must fail on it: its last
-line is not BENCH PASS, or it crashes, or it hangs past its time-out. The unchanged RTL must pass
-the same bench first, so a bench that no longer builds or runs is not mistaken for a catch.
+text, one that the design-level benches leave alive or one that a unit bench once let pass, and the
+unit bench must fail on it: its last line is not BENCH PASS, or it crashes, or it hangs past its
+time-out. The unchanged RTL must pass the same bench first, so a bench that no longer builds or runs
+is not mistaken for a catch.
 """
 import os
 import subprocess
@@ -20,6 +21,9 @@ BENCHES = {
                     'cells': True},
     'scan_enable': {'top': 'xwb_scan_enable_tb', 'bench': 'tb/units/xwb_scan_enable_tb.sv',
                     'rtl': ['rtl/xwb_scan_phase.sv', 'rtl/xwb_scan_enable.sv'], 'cells': False},
+    'ahb_regs': {'top': 'xwb_ahb_regs_tb', 'bench': 'tb/units/xwb_ahb_regs_tb.sv',
+                 'rtl': ['rtl/xwb_sync.sv', 'rtl/xwb_clock_gate.sv', 'rtl/xwb_ahb_regs.sv'], 'cells': True,
+                 'flags': ['--x-initial', 'unique']},
 }
 
 MUTANTS = {
@@ -32,6 +36,13 @@ MUTANTS = {
     'top24': {'bench': 'scan_enable', 'file': 'rtl/xwb_scan_enable.sv',
               'old': 'assign group_scan_en[g] = scan_mode & group_stage[g];',
               'new': "assign group_scan_en[g] = scan_mode & ((g == 3) ? 1'b0 : group_stage[g]);"},
+    # a transfer presented while hresetn is low held a cycle longer, so that its data phase ends 5
+    # cycles after its address phase, still within the reset
+    'late_hold_drop': {'bench': 'ahb_regs', 'file': 'rtl/xwb_ahb_regs.sv',
+                       'old': '  always_ff @(posedge clk) begin\n    held_new <= address_valid & ~rst_n;\n',
+                       'new': '  logic held_stage;\n\n  always_ff @(posedge clk) begin\n'
+                              '    held_stage <= address_valid & ~rst_n;\n'
+                              '    held_new <= (address_valid & ~rst_n) | held_stage;\n'},
     # not a mutant: the same function written differently, which the bench must pass, so that this
     # script is seen to fail (run it by name; it is not in the default list)
     'probe_equal': {'bench': 'counter_cdc', 'file': 'rtl/xwb_counter_cdc.sv', 'probe': True,
@@ -46,7 +57,7 @@ def build_and_run(name, bench, sources, folder):
     os.makedirs(folder, exist_ok=True)
     files = list(sources) + (CELLS if bench['cells'] else []) + [bench['bench']]
     command = ['verilator', '--binary', '--timing', '-j', os.environ.get('THREADS', '4'), '-Wno-fatal', '-Wno-lint', '-Wno-style',
-               '--top-module', bench['top'], '--Mdir', os.path.join(folder, 'obj_dir')] + files
+               *bench.get('flags', []), '--top-module', bench['top'], '--Mdir', os.path.join(folder, 'obj_dir')] + files
     with open(os.path.join(folder, 'build.log'), 'w') as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             return 'not built'

@@ -183,6 +183,7 @@ module xwb_ahb_regs_tb;
   endtask
 
   int quiet;
+  int address_edge;
 
   initial begin
     // power-up from any start state: idle bus ready and okay from the fifth edge of the reset, no
@@ -210,7 +211,7 @@ module xwb_ahb_regs_tb;
       fail($sformatf("power-up: %0d command_write pulses, none written", pulses));
 
     if (!$test$plusargs("power_up")) begin
-      // transfer while hresetn is low: dropped, okay, done within the reset
+      // transfer while hresetn is low: dropped, okay 4 cycles after its address phase, within the reset
       hresetn = 1'b0;
       rise = edges + RESET_CYCLES;
       fork
@@ -224,9 +225,10 @@ module xwb_ahb_regs_tb;
       pulses = 0;
       issue(1'b1, KEY_CMD);
       take("key command in reset");
+      address_edge = edges;
       idle();
       data_phase(32'h5);
-      expect_okay("key command in reset");
+      expect_okay("key command in reset", address_edge + 4);
       if (done_edge > rise)
         fail($sformatf("key command in reset: completes %0d cycles after hresetn rises", done_edge - rise));
       if (edges < rise)
